@@ -98,7 +98,8 @@ cts-top: build/prp_top/cts.odb
 route-top: build/prp_top/route.odb
 final-top: build/prp_top/final.odb build/prp_top/final.gds
 
-build/prp_top/clock_tree.odb: $(call content,build/prp_top/place.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl)
+build/prp_top/clock_tree.odb: $(call content,build/prp_top/place.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl \
+  flow/prp_top/clock_root.tcl flow/prp_top/clock_leaves.tcl)
 	$(call openroad_stage,prp_top,cts,cts,$(LATE_STAGE))
 
 build/prp_top/cts.odb: $(call content,build/prp_top/clock_tree.odb flow/lib/cts_repair.tcl)

@@ -100,7 +100,18 @@ opt -fast
 opt -purge
 
 # CLOCK GATES
-# The test pin is tied low here and moved to scan_mode by the scan swap.
+# The test pin is tied low here and moved to scan_mode by the scan swap. Registers that a block
+# names load through a mux instead.
+if {[info exists ungated_registers]} {
+  set selection {}
+  foreach name $ungated_registers {
+    lappend selection w:$name
+    if {[llength $selection] > 1} {
+      lappend selection %u
+    }
+  }
+  yosys dffunmap -ce-only {*}$selection %ci1
+}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 
 # FLOPS

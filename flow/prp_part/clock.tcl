@@ -10,3 +10,6 @@ set scan_gated_outputs 1
 # CLOCK TREE CELLS
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# BUFx8 leaves with 22 loads drove their clock pins at up to 138 ps at TT, against a limit of
+# 60 ps (so-part-1).
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
