@@ -15,8 +15,35 @@ detailed_placement
 # difference between placement parasitics and extraction and the few picoseconds that hold
 # loses in flat timing. A 15 ps margin put 6,962 hold buffers in (cts-part-3).
 estimate_parasitics -placement
+# The scan controls are released for this repair only, since under case analysis the slew on
+# the scan-enable tree goes unseen (65 pins over the limit in route-part-1b).
+set scan_ports [get_ports {scan_en scan_mode scan_in*}]
+unset_case_analysis $scan_ports
 repair_design
+set_case_analysis 0 $scan_ports
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_pin_swap -skip_buffer_removal
+
+# SCAN INPUT HOLD
+# The functional mode holds the scan inputs by case analysis, so hold repair never sees them,
+# and sign-off found them 17 ps short in shift (so-part-1). Two buffers behind each input give
+# about 30 ps at SS and 20 ps at FF, against a shift budget of several nanoseconds.
+foreach port [[ord::get_db_block] getBTerms] {
+  set name [$port getName]
+  if {![string match scan_in* $name]} {
+    continue
+  }
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  regsub -all {\W} $name _ name
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+  foreach step {1 2} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+      -buffer_name ${name}_hold$step -net_name ${name}_hold$step
+  }
+}
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -23,8 +23,13 @@ write_summary $build/reports/global_route.rpt [timing_summary]
 # Buffer removal is skipped, because taking the port buffers out left long unbuffered wires on
 # the down-bus inputs (-121 to -286 ps in a trial on cts-part-1).
 global_route -start_incremental
+# The scan controls are released for this repair only, since under case analysis the slew on
+# the scan-enable tree goes unseen (65 pins over the limit in route-part-1b).
+set scan_ports [get_ports {scan_en scan_mode scan_in*}]
+unset_case_analysis $scan_ports
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 5 -skip_pin_swap -skip_buffer_removal
+set_case_analysis 0 $scan_ports
+repair_timing -setup -setup_margin 5 -max_passes 5 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt

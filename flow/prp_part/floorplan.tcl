@@ -1,10 +1,11 @@
 # OUTLINE
 # The core is sized from the netlist for 53% once routed. The flops still count as the scan flops
-# that replace them, and placement, the clock tree and hold repair add about 6% in port, repair,
-# clock and hold buffers (place-part-5 and cts-part-1). Taps take about 0.3% of the core. The aspect ratio stays at 129 / 88, so that four partitions in a row make a
-# die about three times as wide as tall.
+# that replace them, and placement, the clock tree, hold repair and routing add about 9% in
+# port, repair, clock and hold buffers (6% gave 54.5% after routing in route-part-1b). Taps
+# take about 0.3% of the core. The aspect ratio stays at 129 / 88, so that four partitions in a
+# row make a die about three times as wide as tall.
 set utilization 0.53
-set growth 1.06
+set growth 1.09
 set tap_share 0.003
 set aspect [expr {129.0 / 88.0}]
 set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
