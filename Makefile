@@ -104,10 +104,10 @@ check-place-part: build/prp_part/place.odb
 CHECK_STAGE ?= final
 RUN_CHECK = $(OPENROAD) -exit -no_init -no_splash
 
-.PHONY: checks check-clock-gates check-vt check-utilization check-reset-x check-scan check-flat \
+.PHONY: checks check-clock-gates check-vt check-utilization check-reset-x check-scan check-flat check-power \
   check-bad-cases
 
-checks: check-clock-gates check-vt check-utilization check-reset-x check-scan check-flat
+checks: check-clock-gates check-vt check-utilization check-reset-x check-scan check-flat check-power
 
 check-clock-gates: build/prp_part/$(CHECK_STAGE).odb build/prp_top/$(CHECK_STAGE).odb
 	CHECK_DB=build/prp_part/$(CHECK_STAGE).odb CHECK_GATED_PORTS=clk $(RUN_CHECK) scripts/check_clock_gates.tcl
@@ -134,6 +134,20 @@ check-scan: build/prp_part/final.v build/prp_top/final.v
 # for each level, so both sign-off runs come first.
 check-flat:
 	scripts/flat_timing.sh --top build/signoff/prp_top --part build/signoff/prp_part --out build/checks/flat
+
+# Idle and partial load are sign-off's power check on the bench's other runs and windows, and
+# full load is the whole sign-off run of each level.
+POWER_IDLE := -D load=idle -D from=idle_start_ns -D to=idle_end_ns
+POWER_PARTIAL := -D load=partial
+check-power:
+	$(SIGNOFF) run signoff/prp_part.toml --only power $(POWER_IDLE) -j 4 --out build/signoff/prp_part.idle
+	$(SIGNOFF) run signoff/prp_part.toml --only power $(POWER_PARTIAL) -j 4 --out build/signoff/prp_part.partial
+	$(SIGNOFF) run signoff/prp_top.toml --only power $(POWER_IDLE) -j 4 --out build/signoff/prp_top.idle
+	$(SIGNOFF) run signoff/prp_top.toml --only power $(POWER_PARTIAL) -j 4 --out build/signoff/prp_top.partial
+	$(PYTHON_EXE) scripts/check_power_ratio.py \
+	  --top-full build/signoff/prp_top --top-idle build/signoff/prp_top.idle \
+	  --top-partial build/signoff/prp_top.partial --part-full build/signoff/prp_part \
+	  --part-idle build/signoff/prp_part.idle --part-partial build/signoff/prp_part.partial
 
 # Every check above must reject its bad input under tests/cases.
 check-bad-cases:

@@ -48,6 +48,15 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["tests/models/fakeram7_128x64.v"]
 
+# The bench is the top's, so the top's own SRAMs need their models here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -56,5 +65,15 @@ stage = "layout"
 reason = "scan flops, their SE pins on scan_en and the chains are added after floorplan and placement"
 
 # POWER
+# Full load is the steady part of the workload run, between the figures that it prints. The
+# idle and partial-load figures come from the same check with -D load=idle -D from=idle_start_ns
+# -D to=idle_end_ns, and with -D load=partial, whose steady part has one partition enabled.
+[vars]
+load = "workload"
+from = "steady_start_ns"
+to = "steady_end_ns"
+
 [power]
-workload = "test=workload"
+workload = "+test=$load"
+from_ns = "$from"
+to_ns = "$to"

@@ -91,5 +91,15 @@ from = ["ring_write", "ring_addr", "ring_wdata", "core_rdata"]
 reason = "frame fields and read data held while the handshake toggle crosses"
 
 # POWER
+# Full load is the steady part of the workload run, between the figures that it prints. The
+# idle and partial-load figures come from the same check with -D load=idle -D from=idle_start_ns
+# -D to=idle_end_ns, and with -D load=partial, whose steady part has one partition enabled.
+[vars]
+load = "workload"
+from = "steady_start_ns"
+to = "steady_end_ns"
+
 [power]
-workload = "test=workload"
+workload = "+test=$load"
+from_ns = "$from"
+to_ns = "$to"

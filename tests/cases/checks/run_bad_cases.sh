@@ -64,6 +64,17 @@ echo "// no partition in this case" > "$work/reset_x/no_part.v"
 expect reset_x_unreset 1 "$root/scripts/sim_reset_x.sh" "$cases/reset_x_unreset.v" \
   "$work/reset_x/no_part.v" "$work/reset_x"
 
+# Power tables in which idle draws half of full load, and one with a table missing.
+power=$cases/power_idle_high
+power_args=()
+for level in top part; do
+  for load in full idle partial; do
+    power_args+=("--$level-$load" "$power/${level}_$load")
+  done
+done
+expect power_idle_high 1 python3 "$root/scripts/check_power_ratio.py" "${power_args[@]}"
+expect power_missing 2 python3 "$root/scripts/check_power_ratio.py" "${power_args[@]/top_idle/missing}"
+
 if [[ $misses -ne 0 ]]; then
   echo "bad cases: $misses did not fail as expected"
   exit 1
