@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=idle",
+      "+test=idle +sram_fault=u_part0.g_orbit",
       "+test=ephupdate",
       "+test=backpressure",
       "+test=ring",

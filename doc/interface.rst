@@ -478,5 +478,8 @@ MBIST
 Writing BIST_CTRL.start with ``run`` at 0 runs March C- on all 19 SRAMs at
 once: (w0) up, (r0, w1) up, (r1, w0) up, (r0, w1) down, (r1, w0) down, (r0)
 up, with all-zero and all-one words. It takes about 2,600 cycles and leaves
-every SRAM cleared. BIST_STATUS.done rises at the end, and fail shows any
-mismatch. Ephemeris words must be written again after a test.
+every SRAM cleared. BIST_STATUS.done rises at the end. A macro's fail bit,
+and the summary fail bit, are set by the first mismatching read and can be
+read while the test is still running, so a fault seen by the (r0, w1) element
+shows within its first 768 cycles. Ephemeris words must be written again after
+a test.

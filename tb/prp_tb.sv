@@ -48,11 +48,16 @@ module prp_tb;
   localparam logic [63:0] UNEVEN_CHANNELS = (64'd1 << 0) | (64'd1 << 5) | (64'd1 << 9) | (64'd1 << 19) |
                                             (64'd1 << 38) | (64'd1 << 47);
   localparam int SPARE_CHANNEL = 2;
+  localparam int FAST_CHANNEL = 12;                  // local channel above 7
+  localparam logic [39:0] FAST_MID_EPOCH = 40'((FIRST_EPOCH - 64'd2000 * SECOND) >> 24);
+  localparam logic [39:0] STALE_MID_EPOCH = 40'((FIRST_EPOCH - 64'd1000 * SECOND) >> 24);
+  localparam int GATE_CLOSE_CYCLES = 100;
   localparam int LATE_CHANNEL = 32;
   localparam real PI = 3.14159265358979;
   localparam real RESET_NS = 40.0;
   localparam int EPH_WAIT_LIMIT = 600;
   localparam int BIST_LIMIT_CYCLES = 3000;
+  localparam int BIST_SWEEP_CYCLES = 1100;
   localparam int RING_HELD_WAIT = 24;
   localparam int QUIET_CYCLES = 1200;
   localparam int CHANGE_LIMIT = 20000;
@@ -349,6 +354,21 @@ module prp_tb;
       default: value = (channel - 20) * 5.0e4 + segment * 1.0e4 + variant * 7.0e5;
     endcase
     return 40'(longint'(value));
+  endfunction
+
+  // Coefficients of about 3 x 2^37 ru, evaluated about 2000 s from the mid epoch, move the satellite fast
+  // enough that an error in the first light-time iteration still changes rho_3 by hundreds of range units.
+  function automatic orbit_poly_t [2:0] fast_orbit_content();
+    logic [2:0][7:0] negative;
+    orbit_poly_t [2:0] orbit;
+    longint value;
+    negative = {8'h64, 8'h29, 8'h52};
+    for (int a = 0; a < 3; a++)
+      for (int k = 0; k < 8; k++) begin
+        value = (longint'(3) <<< 37) + 12345 * (k + 1) + 777 * a;
+        orbit[a][k] = 40'(negative[a][k] ? -value : value);
+      end
+    return orbit;
   endfunction
 
   function automatic logic [39:0] mid_epoch_content(int channel, int segment, int variant);
@@ -1242,6 +1262,8 @@ module prp_tb;
   endtask
 
   task automatic test_idle();
+    int ungated;
+    ungated = 0;
     reg_check(REG_STATUS, 32'h2, 32'hF);
     reg_check(REG_PASS_COUNT, 32'h0, '1);
     vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 4, 0, -1);
@@ -1256,7 +1278,9 @@ module prp_tb;
     for (int i = 0; i < 4000; i++) begin
       @(negedge clk);
       if (veh_ready) fail("veh_ready high with a full vehicle buffer");
+      if (eph_ready && i >= GATE_CLOSE_CYCLES) ungated++;
     end
+    if (ungated > 0) fail($sformatf("eph_ready high in %0d idle cycles, so the datapath clock stayed on", ungated));
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
 
     // an unknown operation, accepted and dropped
@@ -1277,6 +1301,8 @@ module prp_tb;
     int back_set [4] = '{15, 31, 47, 63};
     int clock_set [4] = '{5, 22, 39, 56};
     int start;
+    orbit_poly_t [2:0] fast;
+    orbit_poly_t [2:0] neighbour;
     vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 2, 0, 1000000);
     queue_load(ALL_CHANNELS);
     configure(2, ALL_CHANNELS, FIRST_EPOCH, INTERVAL);
@@ -1309,6 +1335,20 @@ module prp_tb;
     start = sb_passes;
     $display("%0t update words accepted during pass %0d", $time, start);
     wait_passes(start + 4);
+
+    // The fast channel returns to segment 0, whose mid epoch is written twice. The last word rewrites a
+    // coefficient of channel 4 with its own value, so that the first EPOCH is the oldest entry of the
+    // drained write buffer and must stay unused there.
+    fast = fast_orbit_content();
+    for (int a = 0; a < 3; a++)
+      for (int k = 0; k < 8; k++) eph_queue.push_back(eph_word(OP_ORBIT, FAST_CHANNEL, a, 0, k, fast[a][k]));
+    eph_queue.push_back(eph_word(OP_EPOCH, FAST_CHANNEL, 0, 0, 0, STALE_MID_EPOCH));
+    eph_queue.push_back(eph_word(OP_EPOCH, FAST_CHANNEL, 0, 0, 0, FAST_MID_EPOCH));
+    eph_queue.push_back(eph_word(OP_SELECT, FAST_CHANNEL, 0, 0, 0, 40'd0));
+    neighbour = orbit_content(FAST_CHANNEL - 8, 0, 0);
+    eph_queue.push_back(eph_word(OP_ORBIT, FAST_CHANNEL - 8, 0, 0, 0, neighbour[0][0]));
+    wait_eph_idle();
+    wait_passes(sb_passes + 4);
     stop_run();
     for (int c = 0; c < channels; c++)
       if (!last_seen[c] ||
@@ -1376,8 +1416,9 @@ module prp_tb;
     wait_passes(sb_passes + 4);
 
     // Each enable change moves the first result of a pass, so that the scoreboard sees which setting a
-    // pass took. Channel 0 is enabled again at the end, and its rates must restart.
-    live_write(REG_ENABLE_LO, (UNEVEN_CHANNELS[31:0] & ~32'h1) | (32'd1 << SPARE_CHANNEL));
+    // pass took. Channels 0, 5 and 9 are enabled again at the end, and their rates must restart. The spare
+    // channel keeps partition 0 in every pass, so that only the per-channel clear can restart them.
+    live_write(REG_ENABLE_LO, (UNEVEN_CHANNELS[31:0] & ~32'hFFFF) | (32'd1 << SPARE_CHANNEL));
     wait_change();
     wait_passes(sb_passes + 3);
     valid_before = results_rate_valid;
@@ -1529,6 +1570,14 @@ module prp_tb;
     reg_write(REG_BIST_CTRL, 32'h1);
     started = ring_update_time;
     reg_check(REG_STATUS, 32'h8, 32'h8);
+
+    // A read stuck at 1 shows in the first read element of March C-, (r0, w1), which ends after 768 of
+    // about 2,600 cycles. The fail bits must be complete by then, while done is still low.
+    reg_check(REG_BIST_STATUS, 32'(bist_result()) & ~32'h1, 32'h1F_FFFF);
+    $display("%0t BIST_STATUS read %0.0f ns into the test", $time, ring_update_time - started);
+    if (ring_update_time - started > BIST_SWEEP_CYCLES * period_ns)
+      fail($sformatf("BIST_STATUS read %0.0f ns into the test, too late to see the first read element",
+                     ring_update_time - started));
     ring_flush();
     #(started + 2000.0 * period_ns - $realtime);
     reg_check(REG_BIST_STATUS, 32'h0, 32'h1);
