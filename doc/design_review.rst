@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it by reading and calculation, with no flow run. A second reading added
-cases 12 to 17. Every case below held for the plan as first written, and the
+cases 12 to 17. Cases 18 to 20 came from the bench and from placement and
+clock tree runs. The clock plan that case 20 changed was then read again
+against the requirements in the same way, which gave cases 21 to 26. Every case below held for the plan as first written, and the
 plan has been changed for each. The last column names the test or run that
 must show the fix.
 
@@ -165,3 +167,64 @@ must show the fix.
      - ``res_ready`` steers only the port register and one spare result
        behind it. A stall holds one result more.
      - bench run ``backpressure`` (30 results held), place-top-4
+   * - 20
+     - The root gates sit at the clock pin and their enable registers at the
+       balanced latency, several hundred picoseconds later, and the wire
+       between them took 320 ps of the gating check. Datapath gates sit a
+       tree level ahead of their flops and take enables from ``res_ready``,
+       the trajectory SRAM and the sequencer late in the cycle (-528 ps).
+     - high
+     - Root gates beside their enable registers. Datapath gates cloned onto
+       their leaf nets, every leaf balanced, and the result port loaded
+       through a mux.
+     - clock tree runs cts-top-1 to cts-top-7 and the top's sign-off slack
+   * - 21
+     - The enable registers, clocked 0.57 of a period after their gates as
+       first planned, land 100 to 170 ps after every other flop, outside the
+       100 ps skew target and the 600 ps insertion target.
+     - medium
+     - The registers stay on the tree at the balanced latency. With the gate
+       beside its register the enable still has most of a cycle.
+     - the top's tree run and the flat skew check
+   * - 22
+     - The plan listed the ungated branch without the core register file, so
+       a ring write in idle would wait for a closed gate. It also left out the
+       reset tail and the results still owed a credit from the conditions that
+       hold a gate open.
+     - low
+     - Wording only. The register file and its end of the handshake are on
+       the ungated branch, and the gates already stay open for 7 cycles after
+       reset and until every credit is back.
+     - bench runs ``ring``, ``idle``, ``reset_core`` and ``backpressure``
+   * - 23
+     - Moving the root gates to the sequencer makes each trunk start in the
+       north strip and cross the partition's height to its south pin, about
+       415 um more for ``u_part3``.
+     - medium
+     - None yet. The balance adds delay to every other leaf anyway, so the
+       longer trunk sets the insertion delay only where it is the latest leaf.
+     - the top's insertion delay, flat
+   * - 24
+     - The partition budgets (700 ps in, 800 ps out) and the top's shares add
+       to the whole 970 ps, with nothing left for the 5% derates on two long,
+       separate branches of the tree (about 55 ps at SS).
+     - medium
+     - Open. The flat timing check across both levels shows whether the
+       boundary paths close.
+     - ``make check-flat``
+   * - 25
+     - In shift, a chain that starts behind a gate sees its first flop
+       clocked several hundred picoseconds after the scan input, with no
+       minimum input delay, and the flow's timer passes no clock through a
+       gate held open by its test pin.
+     - medium
+     - Two buffers behind each scan input in the flow. Sign-off times the
+       gates, and its shift hold figures decide whether more is needed.
+     - the sign-off runs' shift hold
+   * - 26
+     - No document shares the 600 ps insertion delay between the trunk, the
+       gates and the partition tree.
+     - medium
+     - Open. The tree runs give 760 to 840 ps at SS, so the target is missed
+       and the budget belongs with the fix.
+     - ``runs/clock-1.rst``

@@ -432,11 +432,26 @@ Clocks and resets
 
 ``clk`` enters at the southwest corner. One clock gate drives each partition
 and one the top's datapath, and an ungated branch drives the sequencer, the
-gate enables, the stream input registers and the synchronizers. A gate is open
-while its domain has enabled channels and ``run`` is 1, has a pending down-bus
-word, a pending stream word, busy work or MBIST, or is in reset. The loader
-sends to a partition only after its gate has been open for two cycles, and a
-gate closes only after ``up_busy`` has been low for two cycles.
+gate enables, the core register file with its end of the ring handshake, the
+stream input registers and the synchronizers. A gate is open while its domain
+has enabled channels and ``run`` is 1, has a pending down-bus word, a pending
+stream word, busy work, MBIST, or results whose credits have not come back,
+and while it is in reset and for 7 cycles after the reset ends. Idle is
+configured with ``run`` at 0, so every gate is closed then. The loader sends
+to a partition only after its gate has been open for two cycles, and a gate
+closes only after ``up_busy`` has been low for two cycles.
+
+The root gates stay at the first level of the tree, but each is placed beside
+the register that drives its enable, in the sequencer's area of the north
+strip, and the trunk to its partition starts there. The enable then has a
+short wire and most of a cycle, since the gate is clocked a few hundred
+picoseconds before the register. The gates that synthesis infers from
+register enables in the top's datapath are cloned onto the leaf nets of their
+trees, so that each is clocked with its own flops, and every leaf is balanced
+to the latest one. The result port registers and their spare load through a
+mux instead of a gate. Their enable comes from ``res_ready``, 550 ps into the
+cycle, and would have to reach a gate at each of their leaf nets about 40 ps
+before the flops' own edge, while the mux needs only the flop's setup time.
 
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the
@@ -445,9 +460,10 @@ also synchronized into the other domain, and the handshake registers at both
 ends clear while either domain is in reset.
 
 Minimum reset length: each reset pin must stay low for at least 40 ns. That
-covers two ``ring_clk`` cycles for the ring synchronizer, two more for the
-cross-domain copy, and the 8 ``clk`` cycles that the registered partition
-reset and the down-bus pipeline need.
+covers two ``ring_clk`` cycles for the ring synchronizer and two more for the
+cross-domain copy. The 8 ``clk`` cycles that the registered partition reset
+and the down-bus pipeline need run at the same time, within the first of
+those ``ring_clk`` cycles.
 
 Sizing
 ------
