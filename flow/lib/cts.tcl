@@ -23,9 +23,6 @@ foreach inst [$db_block getInsts] {
 }
 
 # ROOT CLOCK GATES
-# A block may place its root gates before the tree, and list in enable_clocks the registers
-# that are hung on a gate's clock net after it.
-set enable_clocks {}
 if {[file exists flow/$block/clock_root.tcl]} {
   source flow/$block/clock_root.tcl
 }
@@ -82,58 +79,6 @@ foreach item $macro_clocks {
 # GATES AT THE LEAVES
 if {[file exists flow/$block/clock_leaves.tcl]} {
   source flow/$block/clock_leaves.tcl
-}
-
-# ENABLE REGISTERS
-# Each enable register goes on the ungated tree net whose arrival is nearest 0.57 of a period
-# after its gate's clock, with half a picosecond counted for each micron from the register.
-# The enable then reaches the gate beside it in time, and the logic in front of the register,
-# launched at the balanced latency, keeps most of a cycle.
-if {[llength $enable_clocks] > 0} {
-  set ::clock_tree_built 1
-  read_sdc constraints/$block.func.sdc
-  estimate_parasitics -placement
-  set offset [expr {0.57 * [get_property [get_clocks clk] period]}]
-
-  set ungated {}
-  set pending [list [[$db_block findBTerm clk] getNet]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    set arrival 0.0
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-        set arrival [get_property [get_pins [$driver getName]/[[$pin getMTerm] getName]] arrival_max_rise]
-        lassign [$pin getAvgXY] found x y
-        lappend ungated [list $net $arrival $x $y]
-      }
-    }
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "A"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-
-  foreach item $enable_clocks {
-    lassign $item pin gate
-    set target [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] + $offset}]
-    lassign [$pin getAvgXY] found register_x register_y
-    set best {}
-    set best_cost -1
-    foreach candidate $ungated {
-      lassign $candidate net arrival x y
-      set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / 2000.0}]
-      set cost [expr {abs($arrival - $target) + $distance}]
-      if {$best_cost < 0 || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    $pin connect $best
-    puts "cts: [[$pin getInst] getName]/CLK on [$best getName], target [format %.0f $target] ps"
-  }
 }
 
 # SCAN ORDER

@@ -1,8 +1,8 @@
 # The gates of the partitions and of the top's datapath stay on the clock port's net, upsized
-# and moved beside the register that drives their enable. That register is taken off the tree
-# and hung on a chosen ungated net after it. Left at the balanced latency, with the gate where
-# the placer put it, the enable missed by 393 ps (cts-top-1). With gate and register beside the
-# clock pin, the logic in front of the register missed by 904 ps (cts-top-2).
+# and moved beside the register that drives their enable, together with the buffers between
+# them. Where the placer put them, the wire from the register took 320 ps of the gating check
+# (cts-top-1). Beside the clock pin, the logic in front of the register missed by 904 ps
+# (cts-top-2).
 proc enable_register {gate} {
   set net [[$gate findITerm ENA] getNet]
   while {1} {
@@ -43,10 +43,10 @@ foreach gate $root_gates {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
-  set pin [$register findITerm CLK]
-  lappend enable_clocks [list $pin $gate]
-  $pin disconnect
-  puts "cts: root gate [$gate getName], enable register [$register getName]"
+  puts "cts: root gate [$gate getName] beside [$register getName]"
 }
 
 detailed_placement
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
+}
