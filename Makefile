@@ -105,9 +105,10 @@ CHECK_STAGE ?= final
 RUN_CHECK = $(OPENROAD) -exit -no_init -no_splash
 
 .PHONY: checks check-clock-gates check-vt check-utilization check-reset-x check-scan check-flat check-power \
-  check-bad-cases
+  check-ir check-bad-cases
 
-checks: check-clock-gates check-vt check-utilization check-reset-x check-scan check-flat check-power
+checks: check-clock-gates check-vt check-utilization check-reset-x check-scan check-flat check-power \
+  check-ir
 
 check-clock-gates: build/prp_part/$(CHECK_STAGE).odb build/prp_top/$(CHECK_STAGE).odb
 	CHECK_DB=build/prp_part/$(CHECK_STAGE).odb CHECK_GATED_PORTS=clk $(RUN_CHECK) scripts/check_clock_gates.tcl
@@ -148,6 +149,10 @@ check-power:
 	  --top-full build/signoff/prp_top --top-idle build/signoff/prp_top.idle \
 	  --top-partial build/signoff/prp_top.partial --part-full build/signoff/prp_part \
 	  --part-idle build/signoff/prp_part.idle --part-partial build/signoff/prp_part.partial
+
+# The two levels' static drops add, and each sign-off run gives its own at full load.
+check-ir:
+	$(PYTHON_EXE) scripts/check_ir_combined.py --top build/signoff/prp_top --part build/signoff/prp_part
 
 # Every check above must reject its bad input under tests/cases.
 check-bad-cases:

@@ -75,6 +75,12 @@ done
 expect power_idle_high 1 python3 "$root/scripts/check_power_ratio.py" "${power_args[@]}"
 expect power_missing 2 python3 "$root/scripts/check_power_ratio.py" "${power_args[@]/top_idle/missing}"
 
+# Drops whose sum is over the budget at 1.25 times load, and a missing report.
+expect ir_high 1 python3 "$root/scripts/check_ir_combined.py" --top "$cases/ir_high/top" \
+  --part "$cases/ir_high/part"
+expect ir_missing 2 python3 "$root/scripts/check_ir_combined.py" --top "$cases/ir_high/missing" \
+  --part "$cases/ir_high/part"
+
 if [[ $misses -ne 0 ]]; then
   echo "bad cases: $misses did not fail as expected"
   exit 1
