@@ -1,4 +1,4 @@
-include = "signoff/prp_top.limits.toml"
+include = ["signoff/prp_top.limits.toml", "signoff/prp_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -103,3 +103,10 @@ to = "steady_end_ns"
 workload = "+test=$load"
 from_ns = "$from"
 to_ns = "$to"
+
+# BUMPS
+# The supply sources are the bumps that the floorplan stage places, copied here so that a
+# clean checkout can be signed off. The run checks the copy against the floorplan's own.
+[[rebuilt]]
+committed = "signoff/prp_top.sources.toml"
+built = "build/prp_top/power_sources.toml"
