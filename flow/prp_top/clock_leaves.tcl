@@ -80,7 +80,9 @@ foreach gate [$db_block getInsts] {
 # their own delay. In cts-top-5 the top's flops spread from 760 to 900 ps, and hold repair then
 # needed 10,993 buffers that did not fit. Every leaf net of clk, and every partition clock pin
 # with the partition's mean internal latency added, is brought up to the latest leaf by a chain
-# of buffers in front of it, one for every 25 ps.
+# of buffers in front of it, one for every 25 ps. The chains change the loads above them, so
+# the leaves are measured again and topped up twice. The SRAM clocks move first, for the same
+# reason.
 set ::clock_tree_built 1
 read_sdc constraints/$block.func.sdc
 estimate_parasitics -placement
@@ -128,32 +130,25 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-set leaves [clock_leaves [[$db_block findBTerm clk] getNet]]
-
 # The partition's view gives its internal latency as the minimum and maximum clock tree path.
 set view [open build/prp_part/prp_part_[string tolower [lindex $corners 0]].lib]
 set paths [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view]]
 close $view
 set internal [mean [list [lindex $paths 1] [lindex $paths 3]]]
-foreach inst [$db_block getInsts] {
-  if {[[$inst getMaster] getName] eq "prp_part"} {
-    set pin [$inst findITerm clk]
-    lappend leaves [list $pin [expr {[get_property [sta_pin $pin] arrival_max_rise] + $internal}]]
+proc all_leaves {} {
+  global db_block internal
+  set leaves [clock_leaves [[$db_block findBTerm clk] getNet]]
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] eq "prp_part"} {
+      set pin [$inst findITerm clk]
+      lappend leaves [list $pin [expr {[get_property [sta_pin $pin] arrival_max_rise] + $internal}]]
+    }
   }
+  return $leaves
 }
 
+set leaves [all_leaves]
 set target [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
-set delay_buffers 0
-foreach leaf $leaves {
-  lassign $leaf pin arrival
-  set count [expr {round(($target - $arrival) / 25.0)}]
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $pin] -buffer_name balance
-    incr delay_buffers
-  }
-}
-puts [format "cts: %d gates moved to %d leaf nets, %d leaves balanced to %.0f ps with %d buffers" \
-  $moved_gates $leaf_gates [llength $leaves] $target $delay_buffers]
 
 # SRAM CLOCKS
 # An SRAM clocked with its flops needs hold buffers on every input, and the trajectory SRAM's
@@ -209,3 +204,22 @@ foreach inst [$db_block getInsts] {
   $pin connect $best
   puts "cts: [$inst getName]/clk on [$best getName]"
 }
+
+# BALANCE PASSES
+set delay_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  foreach leaf [all_leaves] {
+    lassign $leaf pin arrival
+    set count [expr {round(($target - $arrival) / 25.0)}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $pin] -buffer_name balance
+      incr delay_buffers
+    }
+  }
+}
+estimate_parasitics -placement
+set arrivals [lmap leaf [all_leaves] {lindex $leaf 1}]
+puts [format "cts: %d gates moved to %d leaf nets, %d leaves balanced to %.0f ps with %d buffers, now %.0f to %.0f ps" \
+  $moved_gates $leaf_gates [llength $arrivals] $target $delay_buffers \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
