@@ -51,6 +51,9 @@ build/prp_part/cts.odb: $(call content,build/prp_part/clock_tree.odb flow/lib/ct
 build/prp_part/route.odb: $(call content,build/prp_part/cts.odb flow/lib/route.tcl)
 	$(call openroad_stage,prp_part,route,route,$(LATE_STAGE))
 
+# Make would take the DEF and the netlist for intermediate files of the pattern and delete them.
+.PRECIOUS: build/%/final.def build/%/final.v
+
 build/%/final.odb build/%/final.def build/%/final.v &: $(call content,build/%/route.odb flow/lib/final.tcl)
 	$(call openroad_stage,$*,final,final)
 

@@ -189,3 +189,123 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 0 (router)
      - 12,627 fill not counted; 54.5% utilization
      - ``route-1.rst``
+   * - place-top-5
+     - prp_top, views of route-part-1b
+     - detailed placement with setup repair
+     - -0.4
+     - -0.0006
+     - 12.7
+     - 728 gcell edges estimated
+     - not run
+     - 6,073
+     - ``clock-1.rst``
+   * - cts-top-2
+     - prp_top, root gates and enable registers beside the clock pin
+     - clock tree, repair stopped
+     - -904 after repair
+     - not read
+     - not read
+     - not run
+     - not run
+     - not written
+     - ``clock-1.rst``
+   * - cts-top-3
+     - prp_top, root gates beside their enable registers
+     - clock tree, repair stopped
+     - -464 before repair (datapath gate enables)
+     - -33.4
+     - not read
+     - not run
+     - not run
+     - not written
+     - ``clock-1.rst``
+   * - place-top-6
+     - prp_top, trial without datapath gates (taken back)
+     - detailed placement with setup repair
+     - -173.0
+     - -11.1
+     - 34.5
+     - 1,820 gcell edges estimated
+     - not run
+     - 6,963
+     - ``clock-1.rst``
+   * - so-part-1
+     - prp_part, sign-off of route-part-1b
+     - whole sign-off run
+     - -1.0 (SS)
+     - -0.001
+     - -16.9 (shift, scan_in)
+     - 0
+     - 0 (deck)
+     - 13,296
+     - ``signoff-1.rst``
+   * - place-part-7
+     - prp_part, core for 9% growth, repairs releasing the scan controls
+     - detailed placement with setup repair
+     - +0.3
+     - 0
+     - 9.8
+     - 0 estimated
+     - not run
+     - 12,433; 49.8% utilization
+     - ``signoff-1.rst``
+   * - cts-part-4
+     - prp_part, BUFx12f leaves, two buffers behind each scan input
+     - clock tree, setup and hold repair
+     - -26.5
+     - -0.35
+     - 10.0
+     - not run
+     - not run
+     - 13,156; 52.2%
+     - ``signoff-1.rst``
+   * - place-top-7
+     - prp_top, result port without gates, views of route-part-1b
+     - detailed placement with setup repair
+     - -19.9
+     - -0.020
+     - 12.7
+     - 1,456 gcell edges estimated
+     - not run
+     - 6,103
+     - ``clock-1.rst``
+   * - cts-top-5
+     - prp_top, gates at the leaves, subtree balance
+     - clock tree, repair stopped in legalization
+     - -119 after repair
+     - -10.4
+     - +10.0 after 10,993 hold buffers
+     - not run
+     - not run
+     - not written
+     - ``clock-1.rst``
+   * - cts-top-7
+     - prp_top, every leaf balanced, SRAM clocks early
+     - clock tree, setup and hold repair
+     - -94.7
+     - -22.7
+     - 10.0 (3,994 hold buffers)
+     - not run
+     - not run
+     - 7,153
+     - ``clock-1.rst``
+   * - place-top-8
+     - prp_top, views of cts-part-4 (outline 143.856 x 210.600 um)
+     - detailed placement with setup repair
+     - -16.2
+     - -0.20
+     - 12.7
+     - 1,107 gcell edges estimated
+     - not run
+     - 6,131
+     - ``clock-1.rst``
+   * - cts-top-9
+     - prp_top, partition gates below their pins
+     - clock tree, setup and hold repair
+     - -117.2
+     - -29.2
+     - 10.0 (4,549 hold buffers)
+     - not run
+     - not run
+     - 7,229
+     - ``clock-1.rst``
