@@ -41,7 +41,7 @@ foreach port [[ord::get_db_block] getBTerms] {
   set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
   foreach step {1 2} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
-      -buffer_name ${name}_hold$step -net_name ${name}_hold$step
+      -buffer_name ${name}_hold$step -net_name ${name}_hold${step}_net
   }
 }
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
