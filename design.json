@@ -62,6 +62,7 @@
   "bench": {
     "top": "prp_tb",
     "files": [
+      "tb/prp_sram_watch_pkg.sv",
       "tb/prp_ref_pkg.sv",
       "tb/prp_tb.sv"
     ],

@@ -35,6 +35,7 @@
   "bench": {
     "top": "prp_tb",
     "files": [
+      "tb/prp_sram_watch_pkg.sv",
       "rtl/prp_atm.sv",
       "rtl/prp_clock_gate.sv",
       "rtl/prp_down.sv",
@@ -62,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=idle +sram_fault=u_part0.g_orbit",
+      "+test=idle +sram_fault=u_part0.g_orbit,u_part0.u_g_orbit",
       "+test=ephupdate",
       "+test=backpressure",
       "+test=ring",

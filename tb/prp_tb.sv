@@ -4,6 +4,7 @@ module prp_tb;
 
   import prp_pkg::*;
   import prp_ref_pkg::*;
+  import prp_sram_watch_pkg::*;
 
   // REGISTER MAP
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -1238,6 +1239,30 @@ module prp_tb;
     $display("FIGURE lanes %0d", LANES);
   endtask
 
+  // SRAM ACTIVITY
+  function automatic void report_sram_counts(string window);
+    string text;
+    text = "";
+    for (int d = 0; d < 5; d++)
+      text = {text, $sformatf(" %s %0d/%0d", d == int'(TOP) ? "top" : $sformatf("u_part%0d", d), enables[d], reads[d])};
+    $display("%0t SRAM enables/reads over the %s window:%s", $time, window, text);
+  endfunction
+
+  function automatic void check_idle_srams();
+    int total;
+    total = 0;
+    for (int d = 0; d < 5; d++) total += enables[d];
+    report_sram_counts("idle");
+    if (total > 0) fail($sformatf("%0d SRAM enables while idle", total));
+  endfunction
+
+  function automatic void check_disabled_reads(logic [63:0] enable);
+    report_sram_counts("steady");
+    for (int p = 0; p < 4; p++)
+      if (enable[16 * p +: 16] == '0 && reads[p] > 0)
+        fail($sformatf("%0d SRAM reads in u_part%0d, whose channels are all disabled", reads[p], p));
+  endfunction
+
   // TESTS
   task automatic test_full(logic [63:0] enable, int passes, bit measure);
     vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 4, 0, passes);
@@ -1245,13 +1270,20 @@ module prp_tb;
     configure(4, enable, FIRST_EPOCH, INTERVAL);
     start_run();
     wait_passes(1);
-    if (measure) $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    if (measure) begin
+      $display("FIGURE steady_start_ns %0d", longint'($realtime));
+      watch_start();
+    end
     if (enable == ALL_CHANNELS) begin
       reg_check(REG_STATUS, 32'h1, 32'h9);
       ring_flush();
     end
     wait_passes(passes);
-    if (measure) $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    if (measure) begin
+      watch_stop();
+      check_disabled_reads(enable);
+      $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    end
     wait_quiet(QUIET_CYCLES);
     if (sb_passes != passes || sb_in_pass)
       fail($sformatf("%0d passes completed, expected %0d", sb_passes, passes));
@@ -1275,11 +1307,14 @@ module prp_tb;
     repeat (400) @(negedge clk);
     if (veh_next != 64 || veh_second) fail($sformatf("vehicle buffer took %0d samples, expected 64", veh_next));
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    watch_start();
     for (int i = 0; i < 4000; i++) begin
       @(negedge clk);
       if (veh_ready) fail("veh_ready high with a full vehicle buffer");
       if (eph_ready && i >= GATE_CLOSE_CYCLES) ungated++;
     end
+    watch_stop();
+    check_idle_srams();
     if (ungated > 0) fail($sformatf("eph_ready high in %0d idle cycles, so the datapath clock stayed on", ungated));
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
 

@@ -1,4 +1,8 @@
 // Behavioural model of the fakeram7_64x256 macro with a plain write.
+// The access counters are in a package of the testbench. It is included here, behind its guard and
+// from the project root, so that a model compiled without the testbench still elaborates.
+`include "tb/prp_sram_watch_pkg.sv"
+
 module fakeram7_64x256 (
   output reg [255:0] rd_out,
   input      [5:0]   addr_in,
@@ -34,6 +38,18 @@ module fakeram7_64x256 (
       end
     end
   end
+
+  // ACCESS COUNT
+  // Only edges of the macro's own clock count, so an enable held high behind a closed clock gate is not an
+  // access.
+  import prp_sram_watch_pkg::*;
+
+  logic [2:0] watch_domain;
+
+  initial watch_domain = access_domain($sformatf("%m"));
+
+  always @(posedge clk)
+    if (ce_in) count_access(watch_domain, we_in);
 
   always @(posedge clk) begin
     if (ce_in && we_in)

@@ -1,0 +1,45 @@
+`ifndef PRP_SRAM_WATCH_PKG_SV
+`define PRP_SRAM_WATCH_PKG_SV
+
+package prp_sram_watch_pkg;
+
+  // The SRAM models count their own accesses here, because a netlist may flatten the hierarchy above a
+  // macro and the testbench then has no portable path to its pins. Domains 0 to 3 are the partitions.
+  localparam logic [2:0] TOP = 3'd4;
+
+  bit watch = 1'b0;
+  int enables [0:4];   // edges with ce_in high
+  int reads [0:4];     // edges with ce_in high and we_in low
+
+  // DOMAIN OF A MACRO
+  function automatic logic [2:0] access_domain(string path);
+    string name;
+    for (int p = 0; p < 4; p++) begin
+      name = $sformatf("u_part%0d", p);
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name) return 3'(p);
+    end
+    return TOP;
+  endfunction
+
+  function automatic void count_access(logic [2:0] index, bit write);
+    if (!watch) return;
+    enables[index]++;
+    if (!write) reads[index]++;
+  endfunction
+
+  function automatic void watch_start();
+    for (int d = 0; d < 5; d++) begin
+      enables[d] = 0;
+      reads[d] = 0;
+    end
+    watch = 1'b1;
+  endfunction
+
+  function automatic void watch_stop();
+    watch = 1'b0;
+  endfunction
+
+endpackage
+
+`endif
