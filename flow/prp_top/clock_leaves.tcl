@@ -80,9 +80,10 @@ foreach gate [$db_block getInsts] {
 # their own delay. In cts-top-5 the top's flops spread from 760 to 900 ps, and hold repair then
 # needed 10,993 buffers that did not fit. Every leaf net of clk, and every partition clock pin
 # with the partition's mean internal latency added, is brought up to the latest leaf by a chain
-# of buffers in front of it, one for every 25 ps. The chains change the loads above them, so
-# the leaves are measured again and topped up twice. The SRAM clocks move first, for the same
-# reason.
+# of buffers in front of it, one for every 25 ps. The new cells are legalized and the leaves
+# measured again before each pass, since the chains change the loads above them and
+# legalization spreads the stacked buffers: measured before legalization, a leaf moved by 80 ps
+# in the repair stage (cts-top-10). The SRAM clocks move first, for the same reason.
 set ::clock_tree_built 1
 read_sdc constraints/$block.func.sdc
 estimate_parasitics -placement
@@ -208,6 +209,7 @@ foreach inst [$db_block getInsts] {
 # BALANCE PASSES
 set delay_buffers 0
 for {set pass 0} {$pass < 3} {incr pass} {
+  detailed_placement
   estimate_parasitics -placement
   foreach leaf [all_leaves] {
     lassign $leaf pin arrival
@@ -218,6 +220,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
   }
 }
+detailed_placement
 estimate_parasitics -placement
 set arrivals [lmap leaf [all_leaves] {lindex $leaf 1}]
 puts [format "cts: %d gates moved to %d leaf nets, %d leaves balanced to %.0f ps with %d buffers, now %.0f to %.0f ps" \
