@@ -13,18 +13,28 @@ Root gates
 ----------
 
 The root gates (``u_gate_part0`` to ``u_gate_part3``, ``u_gate_top``) stay on
-the clock port's own net. ``flow/prp_top/clock_root.tcl`` upsizes them to
-ICGx4, moves each gate and the buffers of its enable beside the register that
-drives the enable, and takes that register off the tree. After the tree,
-``flow/lib/cts.tcl`` hangs each of those registers on the ungated net whose
-arrival is nearest 0.57 of a period after its gate's clock.
+the clock port's own net and are upsized to ICGx4 by
+``flow/prp_top/clock_root.tcl``. Their enable registers stay on the tree at
+the balanced latency.
 
+* cts-top-1 left the gates where the placer put them. The wire from each
+  enable register to its gate took 320 ps before repair.
 * cts-top-2 placed the gates and their registers in a column beside the clock
   pin, with each register on its gate's own clock net. The sequencer logic in
   front of ``top_gate_enable`` then had to cross the die in a few hundred
   picoseconds, and repair stopped at -904 ps there.
-* cts-top-3 used the arrangement above. The root gates' enables met with
-  +20 to +221 ps, and the registers' inputs with +50 to +270 ps.
+* cts-top-3 to cts-top-7 moved each gate beside its register and hung the
+  register 0.57 of a period after the gate. The enables met with +20 to
+  +221 ps, but the five registers landed 100 to 170 ps after every other flop,
+  outside the skew target, so they went back onto the tree.
+* cts-top-8 kept every gate beside its register in the north strip. The
+  partitions' trunks then had to go round the partitions to their south pins,
+  partition 0 became the latest leaf at 954 ps, and the balance took 6,393
+  buffers.
+* Since cts-top-9 each partition's gate stands just below its partition's
+  clock pin in the south channel. The gate is clocked about 400 ps before its
+  register, so the enable has most of a cycle for the wire across the
+  partition, and the latest leaf is 762 ps.
 
 Datapath gates
 --------------
@@ -47,11 +57,11 @@ through a mux. It was taken back. The flow now does three things instead.
 * ``flow/prp_top/clock_leaves.tcl`` replaces every other datapath gate by one
   gate on the same enable at each leaf net of its tree (100 gates became 494
   in cts-top-7), so that each gate is clocked with its flops.
-* The same script takes out the builder's 198 delay buffers and then brings
-  every leaf, and each partition pin with the partition's mean internal
-  latency from its view, up to the latest leaf with chains of BUFx4 (2,679
-  buffers). The SRAM clock pins are then moved to a net of their branch about
-  75 ps ahead of the flops, which clears hold on their inputs.
+* The same script takes out the builder's delay buffers, moves the SRAM clock
+  pins to a net of their branch about 75 ps ahead of the flops, which clears
+  hold on their inputs, and then brings every leaf, and each partition pin
+  with the partition's mean internal latency from its view, up to the latest
+  leaf with chains of BUFx4 (2,679 buffers in cts-top-7).
 
 .. list-table::
    :header-rows: 1
@@ -59,39 +69,58 @@ through a mux. It was taken back. The flow now does three things instead.
    * - run
      - change
      - top flops (ps)
-     - partition pins (ps)
      - worst before repair (ps)
      - after repair (ps)
      - hold buffers
    * - cts-top-3
      - root gates beside their enable registers
      - 880 to 1,030
-     - 658 to 685
      - -464, datapath gate enable
      - -341, stopped
      - not reached
    * - cts-top-5
      - result port without gates, gates at the leaves, subtree balance
      - 760 to 900
-     - 523 to 538
      - -251, leaf gate enable
      - -119
      - 10,993, did not fit
    * - cts-top-7
      - builder's delay buffers out, every leaf balanced, SRAM clocks early
      - 763 to 833
-     - 551 to 562
      - -110
      - -95, ``res_data[114]/D``
      - 3,994
+   * - cts-top-9
+     - partition gates below their pins, three balance passes
+     - 748 to 789 (one leaf 867)
+     - not read
+     - -117, ``u_atm`` to ``u_eph``
+     - 4,549
+   * - cts-top-10
+     - views of the routed partition
+     - 749 to 867
+     - not read
+     - -92, ``u_atm`` to ``u_eph``
+     - 4,742
+
+Cts-top-9 and cts-top-10 measured their leaves while the inserted balance
+buffers were still stacked at their insertion points. Legalization in the
+repair stage spread them, and a loader leaf then sat 80 ps before the
+atmosphere leaf that feeds it. The balance now legalizes before each of its
+three passes (cts-top-11: 1,825 balance buffers, leaves at 750 to 863 ps).
+
+The result port itself stays the worst place: ``res_ready`` reaches 278 flops
+of the port register and its spare through a mux, and misses by 50 to 75 ps
+after repair. A port register that loads from a two-entry queue on a
+registered read pointer would take ``res_ready`` off those flops.
 
 Insertion delay
 ---------------
 
-The partitions' flops sit at their pin arrival plus 175 to 267 ps inside, so
-cts-top-7 clocks every flop of the design 760 to 840 ps after the ``clk`` pin,
-well over the 600 ps target. The tree enters at the southwest pin and spans a
-644 um die, and 230 ps of it is the wire from the pin to the tree's root near
+The partitions' flops sit at their pin arrival plus 162 to 263 ps inside (the
+routed partition's view), and the tree stages from cts-top-7 on clock every
+flop of the design 750 to 870 ps after the ``clk`` pin, well over the 600 ps
+target. The tree enters at the southwest pin and spans a 651 um die, and 230 ps of it is the wire from the pin to the tree's root near
 the middle of the die. With 5% derates on both sides of a tree this long, a
 port register clocked 90 ps after the register that sets the input reference
 misses hold, which is most of the remaining hold buffers. A shorter tree

@@ -309,3 +309,33 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - 7,229
      - ``clock-1.rst``
+   * - route-part-2
+     - prp_part, routing of cts-part-4, final views, GDS
+     - GDS
+     - -7.0 (own extraction, SS)
+     - -0.007
+     - 14.7 (SS only)
+     - 0
+     - 0 (router)
+     - 13,099; 52.4% utilization
+     - ``signoff-1.rst``
+   * - so-part-3
+     - prp_part, sign-off of route-part-2
+     - whole sign-off run, 23 checks passed
+     - -5.4 (up_valid output, SS)
+     - -0.005
+     - -2.6 (FF)
+     - 0
+     - 0 (deck)
+     - 13,099
+     - ``signoff-1.rst``
+   * - cts-top-11
+     - prp_top, views of route-part-2, balance legalized per pass
+     - clock tree, setup and hold repair
+     - -122.6 (res_ready)
+     - -25.3
+     - 10.0 (3,970 hold buffers)
+     - not run
+     - not run
+     - 7,090
+     - ``clock-1.rst``

@@ -60,3 +60,41 @@ locked. The repairs themselves worked (setup +5.1 ps, one hold buffer), and
 then treated the whole partition as unrouted: the router's first pass reported
 1,071,077 violations at 30% and used 17.7 GB. The run was stopped, and the
 script is not part of the flow. The routed database is still route-part-1b.
+
+So-part-3
+---------
+
+The partition was then rebuilt from its floorplan with the fixes above
+(place-part-7, cts-part-4, route-part-2: 0 router violations, 52.4% by
+``check_utilization.tcl``) and signed off again with ``--record``. The run
+ended in SIGNOFF FAIL with 23 checks passed, among them bench (15 of 15),
+coverage, mutants (27 of 30 and 20 of 20), gatesim (24 of 24, the ``mbist``
+run included), equiv, rtl, crossings, power, ir (0.27%), grid, routing, LVS
+and DRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - so-part-1 (route-part-1b)
+     - so-part-3 (route-part-2)
+   * - slack
+     - setup -1.0 ps at SS, shift hold -16.9 ps from the scan inputs
+     - ``up_valid`` output -5.4 ps at SS, SRAM address hold -2.6 ps at FF
+   * - clocks, clock pin slew at TT
+     - 138 ps, 31 pins over 60 ps
+     - 72 ps, 12 pins
+   * - electrical, slew
+     - 65 pins, worst 0.385 ns on SE
+     - 8 pins, worst 0.3225 ns (limit 0.32)
+   * - size
+     - 81,798 cells (at most 78,000)
+     - unchanged
+
+The remaining misses are a few picoseconds each and need an ECO on the routed
+database, which is not in the flow yet. They are listed in
+``signoff/pending``. The project's checks on route-part-2: utilization
+52.36% PASS, SLVT 5.9% PASS, clock gates 100% PASS, scan shift PASS on all
+four chains. Its own extraction at SS gave latency 302 to 387 ps and skew
+84.3 ps for the partition alone.
+
