@@ -164,8 +164,9 @@ must show the fix.
      - ``res_ready`` arrives 550 ps into the cycle and fed the merge's order
        logic, which cannot close at 1 GHz (-94.9 ps at the top's placement).
      - medium
-     - ``res_ready`` steers only the port register and one spare result
-       behind it. A stall holds one result more.
+     - ``res_ready`` steers only the read pointer and valid bits of two
+       result entries that drive the port through a mux. A stall holds one
+       result more.
      - bench run ``backpressure`` (30 results held), place-top-4
    * - 20
      - The root gates sit at the clock pin and their enable registers at the

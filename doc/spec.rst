@@ -266,10 +266,11 @@ Up bus and merge
 A result is four consecutive beats (code phase, code rate, carrier phase,
 carrier rate) with the side fields held for all four. The merge keeps a skid
 of two results per partition and returns ``up_credit`` as it sends each on
-``res_*``, so a partition starts with two credits. ``res_ready`` reaches only
-the port register and one spare result behind it, because it arrives 550 ps
-into the cycle. The merge sends from a skid only while the spare is empty, so
-a stall holds the port result, the spare, the skids and the partitions'
+``res_*``, so a partition starts with two credits. The port is driven from
+two result entries through a mux on a registered read pointer. ``res_ready``
+arrives 550 ps into the cycle, so it reaches only that pointer and the two
+entries' valid bits. The merge sends from a skid whenever the entry at the
+write pointer is empty, so a stall holds both entries, the skids and the partitions'
 result buffers. A partition issues a channel
 only with a free slot in its result buffer, and the slot is freed when the
 result's last beat leaves. The buffer holds 6 results at LANES = 3 and 5 at
@@ -441,17 +442,16 @@ configured with ``run`` at 0, so every gate is closed then. The loader sends
 to a partition only after its gate has been open for two cycles, and a gate
 closes only after ``up_busy`` has been low for two cycles.
 
-The root gates stay at the first level of the tree, but each is placed beside
-the register that drives its enable, in the sequencer's area of the north
-strip, and the trunk to its partition starts there. The enable then has a
-short wire and most of a cycle, since the gate is clocked a few hundred
-picoseconds before the register. The gates that synthesis infers from
-register enables in the top's datapath are cloned onto the leaf nets of their
-trees, so that each is clocked with its own flops, and every leaf is balanced
-to the latest one. The result port registers and their spare load through a
-mux instead of a gate. Their enable comes from ``res_ready``, 550 ps into the
-cycle, and would have to reach a gate at each of their leaf nets about 40 ps
-before the flops' own edge, while the mux needs only the flop's setup time.
+The root gates stay at the first level of the tree. A partition's gate is
+placed just below its partition's clock pin, so that its trunk runs along the
+south channel, and the top's own gate beside the register that drives its
+enable. A partition gate's enable comes from the north strip and goes through
+two repeaters at the ends of the channel west of the partition, because over a
+partition only M7 is free. The enable has most of a cycle for that wire, since
+the gate is clocked a few hundred picoseconds before its enable register. The
+gates that synthesis infers from register enables in the top's datapath are
+cloned onto the leaf nets of their trees, so that each is clocked with its own
+flops, and every leaf is balanced to the latest one.
 
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the

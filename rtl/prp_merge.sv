@@ -160,11 +160,11 @@ module prp_merge (
   logic [3:0] remaining_next;
   logic [1:0] turn_after;
   logic [1:0] first_part;
-  logic       spare_valid;     // result held behind the port register
+  logic       entry_free;      // port entry at the write pointer is empty
 
   assign head_full       = skid_full[turn][read_entry[turn]];
   assign head_last       = skid_last[turn][read_entry[turn]];
-  assign send            = (remaining != 4'd0) && head_full && !spare_valid;
+  assign send            = (remaining != 4'd0) && head_full && entry_free;
   assign remaining_after = head_last ? (remaining & ~(4'd1 << turn)) : remaining;
   assign remaining_next  = send ? remaining_after : remaining;
   assign queue_pop       = (remaining_next == 4'd0) && (queue_count != 3'd0);
@@ -209,72 +209,69 @@ module prp_merge (
   end
 
   // RESULT PORT
-  // res_ready arrives late in the cycle, so it only steers the port register
-  // and one spare behind it. A result is sent only while the spare is free,
-  // and the spare takes it when the port register is full and not taken.
-  logic         port_load;
-  logic         spare_load;
-  logic         spare_rate_valid;
-  logic         spare_last;
-  logic [127:0] spare_data;
-  logic [5:0]   spare_chan;
-  logic [1:0]   spare_elem;
-  logic         head_rate_valid;
-  logic         head_end;
-  logic [127:0] head_data;
-  logic [5:0]   head_chan;
-  logic [1:0]   head_elem;
+  // Two entries drive the port through a mux on the read pointer. res_ready
+  // arrives 550 ps into the cycle, so it reaches only the pointer and the two
+  // valid bits, and a result is sent whenever the entry at the write pointer
+  // is empty.
+  logic [1:0]        entry_valid;
+  logic [1:0][127:0] entry_data;
+  logic [1:0][5:0]   entry_chan;
+  logic [1:0][1:0]   entry_elem;
+  logic [1:0]        entry_rate_valid;
+  logic [1:0]        entry_last;
+  logic              entry_write;    // entry that the next result fills
+  logic              entry_read;     // entry on the port
+  logic              port_take;
 
-  assign head_rate_valid = skid_rate_valid[turn][read_entry[turn]];
-  assign head_end        = head_last && (remaining_after == 4'd0);
-  assign head_data       = skid_data[turn][read_entry[turn]];
-  assign head_chan       = {turn, skid_chan[turn][read_entry[turn]]};
-  assign head_elem       = skid_elem[turn][read_entry[turn]];
-  assign port_load       = (send || spare_valid) && (!res_valid || res_ready);
-  assign spare_load      = send && res_valid && !res_ready;
+  assign entry_free     = !entry_valid[entry_write];
+  assign port_take      = entry_valid[entry_read] && res_ready;
+  assign res_valid      = entry_valid[entry_read];
+  assign res_data       = entry_data[entry_read];
+  assign res_chan       = entry_chan[entry_read];
+  assign res_elem       = entry_elem[entry_read];
+  assign res_rate_valid = entry_rate_valid[entry_read];
+  assign res_last       = entry_last[entry_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid      <= 1'b0;
-      res_rate_valid <= 1'b0;
-      res_last       <= 1'b0;
-      spare_valid    <= 1'b0;
-      up_credit      <= '0;
+      entry_valid <= '0;
+      entry_write <= 1'b0;
+      entry_read  <= 1'b0;
+      up_credit   <= '0;
     end else begin
       up_credit <= take;
-      if (port_load) begin
-        res_valid      <= 1'b1;
-        res_rate_valid <= spare_valid ? spare_rate_valid : head_rate_valid;
-        res_last       <= spare_valid ? spare_last : head_end;
-      end else if (res_ready) begin
-        res_valid <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (send && entry_write == 1'(k)) begin
+          entry_valid[k] <= 1'b1;
+        end else if (port_take && entry_read == 1'(k)) begin
+          entry_valid[k] <= 1'b0;
+        end
       end
-      if (spare_load)
-        spare_valid <= 1'b1;
-      else if (port_load)
-        spare_valid <= 1'b0;
+      if (send) begin
+        entry_write <= ~entry_write;
+      end
+      if (port_take) begin
+        entry_read <= ~entry_read;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      res_data <= spare_valid ? spare_data : head_data;
-      res_chan <= spare_valid ? spare_chan : head_chan;
-      res_elem <= spare_valid ? spare_elem : head_elem;
-    end
-    if (spare_load) begin
-      spare_data       <= head_data;
-      spare_chan       <= head_chan;
-      spare_elem       <= head_elem;
-      spare_rate_valid <= head_rate_valid;
-      spare_last       <= head_end;
+    for (int k = 0; k < 2; k++) begin
+      if (send && entry_write == 1'(k)) begin
+        entry_data[k]       <= skid_data[turn][read_entry[turn]];
+        entry_chan[k]       <= {turn, skid_chan[turn][read_entry[turn]]};
+        entry_elem[k]       <= skid_elem[turn][read_entry[turn]];
+        entry_rate_valid[k] <= skid_rate_valid[turn][read_entry[turn]];
+        entry_last[k]       <= head_last && (remaining_after == 4'd0);
+      end
     end
   end
 
   // BUSY
   // Includes an open pass and queued passes, because their results are
   // still to arrive on this clock.
-  assign busy = (beat_valid != 4'd0) || (beat_count != '0) || (skid_full != '0) || res_valid
-              || spare_valid || (remaining != 4'd0) || (queue_count != 3'd0) || (up_credit != 4'd0);
+  assign busy = (beat_valid != 4'd0) || (beat_count != '0) || (skid_full != '0) || (entry_valid != 2'd0)
+              || (remaining != 4'd0) || (queue_count != 3'd0) || (up_credit != 4'd0);
 
 endmodule
