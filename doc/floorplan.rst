@@ -128,7 +128,9 @@ Outline
      - ``u_part0`` (west) to ``u_part3`` (east), all R0
    * - channels
      - 3 x 4.32 um
-     - repeaters and feed-through between partitions
+     - repeaters and feed-through between partitions, and the enable of
+       the partition to the east on its way to its root gate (the west
+       column serves ``u_part0``)
    * - east column
      - 50.112 um
      - trajectory and atmosphere units and SRAMs, merge

@@ -339,3 +339,83 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - 7,090
      - ``clock-1.rst``
+   * - fn-4
+     - prp_top, result port on two entries
+     - lock, design, bench (16 of 16) and mutants
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 and 18 of 20 mutants caught
+     - ``route-2.rst``
+   * - route-top-1
+     - prp_top, routing of cts-top-11
+     - global route, stopped by the landing
+     - not read
+     - not read
+     - not read
+     - not cleared after 90 iterations
+     - not run
+     - 7,090
+     - ``route-2.rst``
+   * - grt-top-1
+     - prp_top, global route of cts-top-11, 5 iterations
+     - global route with congestion allowed
+     - not read
+     - not read
+     - not read
+     - 1,407 (1,107 from three enables over partitions)
+     - not run
+     - 7,090
+     - ``route-2.rst``
+   * - place-top-9
+     - prp_top, result port on two entries (outline A)
+     - detailed placement with setup repair
+     - -24.1 (``core_rst_n`` to ``res_valid``)
+     - -0.02
+     - 13.3
+     - 1,107 gcell edges estimated
+     - not run
+     - 6,078
+     - ``route-2.rst``
+   * - place-top-9b
+     - prp_top, east column 60.048 um (outline B)
+     - detailed placement with setup repair
+     - -0.2
+     - -0.0003
+     - 11.8
+     - 1,845 gcell edges estimated
+     - not run
+     - 6,004
+     - ``route-2.rst``
+   * - cts-top-12
+     - prp_top, enables through channel repeaters (A and B)
+     - clock tree, repair stopped in legalization
+     - -368.5 (A)
+     - -12.3 (A)
+     - 10.0 (A, 6,602 hold buffers)
+     - not run
+     - not run
+     - not written
+     - ``route-2.rst``
+   * - cts-top-13
+     - prp_top, repeaters movable (A)
+     - clock tree, setup and hold repair
+     - -341.6 (``u_gate_part0`` enable)
+     - -11.0
+     - 10.0 (6,637 hold buffers)
+     - not run
+     - not run
+     - 7,278
+     - ``route-2.rst``
+   * - cts-top-14
+     - prp_top, enable registers beside the north repeaters (A)
+     - clock tree, setup and hold repair
+     - -107.8 (atmosphere multiply-add, 198 ps skew)
+     - -19.3
+     - 10.0 (7,384 hold buffers)
+     - not run
+     - not run
+     - 7,315
+     - ``route-2.rst``
