@@ -149,3 +149,9 @@ The hold buffers rose from 3,970 (cts-top-11) to 7,384, led by the
 trajectory unit's input registers (-178 ps before repair in cts-top-13).
 The spread of register latencies is the likely cause, and it was not traced
 further. Detailed routing of the top was not started.
+
+A global route of cts-top-14 with 50 extra iterations and congestion allowed
+(grt-top-2, eight threads) was still in its extra iterations at this landing
+(iteration 31 after 18 minutes, each slower than the last), so it is not yet
+known whether the channel repeaters and the north end of the east column
+leave any overflow.

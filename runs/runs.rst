@@ -419,3 +419,13 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - 7,315
      - ``route-2.rst``
+   * - grt-top-2
+     - prp_top, global route of cts-top-14, 50 iterations
+     - global route, in extra iterations at the landing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 7,315
+     - ``route-2.rst``
