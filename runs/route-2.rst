@@ -151,7 +151,7 @@ The spread of register latencies is the likely cause, and it was not traced
 further. Detailed routing of the top was not started.
 
 A global route of cts-top-14 with 50 extra iterations and congestion allowed
-(grt-top-2, eight threads) was still in its extra iterations at this landing
-(iteration 31 after 18 minutes, each slower than the last), so it is not yet
-known whether the channel repeaters and the north end of the east column
-leave any overflow.
+(grt-top-2, eight threads) was stopped by its own 25-minute time-out in extra
+iteration 35, each iteration slower than the last, and wrote nothing. It is
+therefore not known whether the channel repeaters and the north end of the
+east column leave any overflow.

@@ -421,7 +421,7 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - ``route-2.rst``
    * - grt-top-2
      - prp_top, global route of cts-top-14, 50 iterations
-     - global route, in extra iterations at the landing
+     - global route, stopped by its time-out in extra iteration 35
      - not read
      - not read
      - not read
