@@ -59,6 +59,9 @@ module prp_tb;
   localparam int EPH_WAIT_LIMIT = 600;
   localparam int BIST_LIMIT_CYCLES = 3000;
   localparam int BIST_SWEEP_CYCLES = 1100;
+  localparam int MARCH_READS = 5;                    // per word, and as many writes
+  localparam int PART_SRAM_WORDS = 3 * 256 + 128;    // X, Y, Z and clock tables
+  localparam int TOP_SRAM_WORDS = 64 + 2 * 256;      // samples, ionosphere and troposphere
   localparam int RING_HELD_WAIT = 24;
   localparam int QUIET_CYCLES = 1200;
   localparam int CHANGE_LIMIT = 20000;
@@ -1263,6 +1266,20 @@ module prp_tb;
         fail($sformatf("%0d SRAM reads in u_part%0d, whose channels are all disabled", reads[p], p));
   endfunction
 
+  // March C- reads and writes every word five times each. No other access may reach an SRAM while the test
+  // runs, not even a read whose data nobody takes.
+  function automatic void check_bist_accesses();
+    int words;
+    report_sram_counts("MBIST");
+    for (int d = 0; d < 5; d++) begin
+      words = d == int'(TOP) ? TOP_SRAM_WORDS : PART_SRAM_WORDS;
+      if (reads[d] != MARCH_READS * words || enables[d] != 2 * MARCH_READS * words)
+        fail($sformatf("%s: %0d SRAM enables and %0d reads in one MBIST run, expected %0d and %0d",
+                       d == int'(TOP) ? "top" : $sformatf("u_part%0d", d), enables[d], reads[d],
+                       2 * MARCH_READS * words, MARCH_READS * words));
+    end
+  endfunction
+
   // TESTS
   task automatic test_full(logic [63:0] enable, int passes, bit measure);
     vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 4, 0, passes);
@@ -1602,6 +1619,7 @@ module prp_tb;
 
   task automatic run_mbist();
     real started;
+    watch_start();
     reg_write(REG_BIST_CTRL, 32'h1);
     started = ring_update_time;
     reg_check(REG_STATUS, 32'h8, 32'h8);
@@ -1620,6 +1638,8 @@ module prp_tb;
     #(started + BIST_LIMIT_CYCLES * period_ns - $realtime);
     reg_check(REG_BIST_STATUS, 32'(bist_result()), 32'h1F_FFFF);
     reg_check(REG_STATUS, 32'h0, 32'h8);
+    watch_stop();
+    check_bist_accesses();
     reg_write(REG_BIST_CTRL, 32'h0);
     ring_flush();
   endtask
