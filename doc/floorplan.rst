@@ -153,8 +153,11 @@ The north strip carries the down and up buses of all four partitions (about
 estimate of 15 um its horizontal edges overflowed near the east column, so it
 was widened to 25.38 um (94 rows).
 
-The trajectory SRAM (fakeram7_64x256) takes the northeast corner under the
-vehicle and ephemeris pins. The ionosphere and troposphere SRAMs
+The trajectory SRAM (fakeram7_64x256) stands at the east edge just below the
+north strip, so that the strip runs the full width of the die above it. In the
+northeast corner itself, its 515 pins, which face west, shared a 16 um gap
+beside partition 3 with the vehicle and ephemeris inputs, and global routing
+overflowed there (grt-top-3). The ionosphere and troposphere SRAMs
 (fakeram7_256x32) stand below it, 10.8 um lower so that full rows pass between
 them, with the ionosphere SRAM flush with the east edge and a 14 um channel
 between the two for its pins. The lower east edge is left to the result pins.

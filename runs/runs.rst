@@ -429,3 +429,53 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - 7,315
      - ``route-2.rst``
+   * - grt-top-3
+     - prp_top, global route of cts-top-14, clock rules off, 5 iterations
+     - global route (diagnosis)
+     - not read
+     - not read
+     - not read
+     - 7,013
+     - not run
+     - 7,315
+     - ``route-3.rst``
+   * - cts-top-15
+     - prp_top, repair of cts-top-14's tree with the SDC read after the parasitics
+     - clock tree, setup and hold repair
+     - -115.3 (atmosphere multiply-add)
+     - -19.3
+     - 10.0 (6,686 hold buffers)
+     - not run
+     - not run
+     - 7,264
+     - ``route-3.rst``
+   * - fn-5
+     - prp_top, bench counts SRAM accesses in MBIST
+     - lock (not checked in the copy), design, bench (16 of 16) and mutants
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 and 18 of 20 mutants caught
+     - ``bench-4.rst``
+   * - place-top-10
+     - prp_top, trajectory SRAM below the north strip
+     - detailed placement with setup repair
+     - -0.2
+     - -0.0002
+     - 12.6
+     - 1,107 gcell edges estimated (the three enable nets, before their repeaters)
+     - not run
+     - 6,102
+     - ``route-3.rst``
+   * - cts-top-16
+     - prp_top, shared balance delays, SRAM clock buffers, clock nets through the channels
+     - clock tree (repair stopped for cts-top-17)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``route-3.rst``

@@ -1,5 +1,8 @@
 include = ["signoff/prp_top.limits.toml", "signoff/prp_top.sources.toml"]
 design = "design.json"
+# The top is flat at sign-off, about 119,000 cells with the partitions, and its tools need
+# more than the default time.
+patience = 3
 
 [files]
 synth = "build/prp_top/synth.v"

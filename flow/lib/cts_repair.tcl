@@ -4,10 +4,20 @@ source $platform/setRC.tcl
 source flow/$block/clock.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# LEGALIZATION
+# PORT BUDGETS
+# The SDC picks the register nearest the mean clock arrival as the ports' reference, so it is read
+# only once the wires have parasitics. Read before them, it picked a register far ahead of the
+# mean, and hold repair put 17 buffers on each vehicle input, which then missed setup by 415 ps
+# against the right reference (cts-top-14). The second estimate gives the clock nets their layer.
 set ::clock_tree_built 1
-read_sdc constraints/$block.func.sdc
 estimate_parasitics -placement
+read_sdc constraints/$block.func.sdc
+foreach reference [array names ::clock_arrival::chosen] {
+  puts "cts_repair: port reference $reference"
+}
+estimate_parasitics -placement
+
+# LEGALIZATION
 detailed_placement
 
 # TIMING REPAIR
@@ -45,6 +55,12 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+
+# CHANNEL DETOURS
+if {[file exists flow/$block/channels.tcl]} {
+  source flow/$block/channels.tcl
+  route_through_channels {SIGNAL CLOCK}
+}
 detailed_placement
 check_placement -verbose
 

@@ -2,7 +2,9 @@ set stage_input build/$::env(BLOCK)/cts.odb
 source flow/lib/read.tcl
 source $platform/setRC.tcl
 source flow/$block/clock.tcl
+# The ports' reference register is picked with wire parasitics in place, as in the tree stage.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/$block.func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
@@ -31,6 +33,10 @@ repair_design
 set_case_analysis 0 $scan_ports
 repair_timing -setup -setup_margin 5 -max_passes 5 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
+if {[file exists flow/$block/channels.tcl]} {
+  source flow/$block/channels.tcl
+  route_through_channels {SIGNAL CLOCK}
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
 global_connect

@@ -29,16 +29,19 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # EAST COLUMN SRAMS
-# The trajectory SRAM takes the northeast corner under the vehicle pins. The atmosphere SRAMs
-# stand side by side below it and leave the lower east edge to the result pins. The 14 um channel
-# between them takes the outer one's pins. The 10.8 um gap under the trajectory SRAM gives full
-# rows across the column, since a row squeezed between two halos there had no strap.
+# The trajectory SRAM stands at the east edge just below the north strip, so that the strip runs
+# the full width above it. Flush with the northeast corner, its 515 west-facing pins, the vehicle
+# inputs and their registers shared a 16 um pocket beside partition 3, where global routing
+# overflowed by about 6,000 (grt-top-3). The atmosphere SRAMs stand side by side below it and
+# leave the lower east edge to the result pins. The 14 um channel between them takes the outer
+# one's pins. The 10.8 um gap under the trajectory SRAM gives full rows across the column, since
+# a row squeezed between two halos there had no strap.
 set traj [macros_of fakeram7_64x256]
 set atmos [macros_of fakeram7_256x32]
 expect_macros $traj 1 "trajectory SRAM"
 expect_macros $atmos 2 "atmosphere SRAMs"
 set east [expr {$width - $inset}]
-set traj_y [expr {$height - $inset - 46.8}]
+set traj_y [expr {$height - $north_strip - 46.8}]
 place_ram $traj [expr {$east - 33.25}] $traj_y R0
 set atmos_y [expr {$traj_y - 10.8 - 42.0}]
 place_ram [lindex $atmos 0] [expr {$east - 8.36}] $atmos_y R0
