@@ -74,3 +74,70 @@ balance of ``clock_leaves.tcl``:
 The balance now puts a delay that every leaf below a pin needs once in front
 of that pin, and only the remainder at each leaf. The SRAM clock pins move
 after the balance, each behind a buffer of its own.
+
+cts-top-16 and cts-top-17: the tree on the new floorplan
+--------------------------------------------------------
+
+place-top-10 moved the trajectory SRAM below the north strip (placement slack
+-0.2 ps, against -24.1 ps in place-top-9). cts-top-16 built the tree with the
+shared balance delays, the SRAM clock buffers and the clock nets sent through
+the channels. Its leaves were balanced to 1,134 ps with 717 buffers, but the
+clock path of the latest leaf showed why the target had risen: a branch point
+of the top's own tree had been legalized into the south channel, between a
+driver and loads in the north strip, and the two channel crossings on that
+branch took about 300 ps::
+
+   clkbuf_1_1_0_top_clk/Y         493.8   north strip
+   channel_repeater_0_far/Y       604.4   down to the south channel
+   clkbuf_1_1_1_top_clk/Y         623.5
+   channel_repeater_1_far/Y       736.4   back up to the north strip
+
+cts-top-17 moves such a buffer to the side where most of its driver and loads
+stand before the crossings are counted (three buffers moved, three nets sent
+through the channels). It was balanced to 928 ps with 640 buffers, and the
+repair stage then needed 3,491 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-top-14
+     - cts-top-15
+     - cts-top-17
+   * - setup WNS (ps)
+     - -107.8
+     - -115.3
+     - -156.9 (``veh_valid`` input)
+   * - setup TNS (ns)
+     - -19.3
+     - -19.3
+     - -3.1
+   * - hold buffers
+     - 7,384
+     - 6,686
+     - 3,491
+   * - balance buffers
+     - 2,098
+     - 2,098
+     - 640
+   * - register latency at SS (ps)
+     - 455 to 965
+     - 455 to 965
+     - 870 to 972
+   * - cells
+     - 57,584
+     - 56,887
+     - 52,528
+   * - cell area (um2)
+     - 7,315
+     - 7,264
+     - 6,910
+
+The worst paths of cts-top-17 are the vehicle inputs. Their budget counts from
+the reference register at its late arrival (932.2 ps for ``u_down.wr_addr[5]``),
+while the capturing register is timed at its early arrival with the 5% derate
+(808.1 ps for ``u_seq.veh_accept_ready``). At this insertion delay the
+derates alone cost about 90 ps on every port path, and the hold repair at FF
+for the same reason put up to six buffers on each input. The insertion delay
+is therefore what now limits the port paths, as well as being a target of its
+own.

@@ -57,11 +57,14 @@ foreach port [[ord::get_db_block] getBTerms] {
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
 
 # CHANNEL DETOURS
+# The repair buffers are legalized first, since until then some stand over a partition.
+detailed_placement
 if {[file exists flow/$block/channels.tcl]} {
   source flow/$block/channels.tcl
-  route_through_channels {SIGNAL CLOCK}
+  if {[route_through_channels {SIGNAL CLOCK}] > 0} {
+    detailed_placement
+  }
 }
-detailed_placement
 check_placement -verbose
 
 # SUPPLIES

@@ -13,6 +13,17 @@ set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxR
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# CHANNEL DETOURS
+# Buffers that repair adds are legal only after detailed placement, so the tree stage can miss a
+# net that one of them leaves across a partition. One such net kept global routing from
+# converging (route-top-2), and they are looked for again here.
+if {[file exists flow/$block/channels.tcl]} {
+  source flow/$block/channels.tcl
+  if {[route_through_channels {SIGNAL CLOCK}] > 0} {
+    detailed_placement
+  }
+}
+
 # GLOBAL ROUTE
 global_route -guide_file $build/route.guide -congestion_iterations 50 \
   -congestion_report_file $build/reports/route_congestion.rpt -verbose
@@ -33,11 +44,10 @@ repair_design
 set_case_analysis 0 $scan_ports
 repair_timing -setup -setup_margin 5 -max_passes 5 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
-if {[file exists flow/$block/channels.tcl]} {
-  source flow/$block/channels.tcl
-  route_through_channels {SIGNAL CLOCK}
-}
 detailed_placement
+if {[file exists flow/$block/channels.tcl] && [route_through_channels {SIGNAL CLOCK}] > 0} {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
