@@ -141,3 +141,36 @@ derates alone cost about 90 ps on every port path, and the hold repair at FF
 for the same reason put up to six buffers on each input. The insertion delay
 is therefore what now limits the port paths, as well as being a target of its
 own.
+
+route-top-2 to route-top-4: global route and repair
+---------------------------------------------------
+
+route-top-2 started from cts-top-17 and was stopped in its global route: after
+50 extra iterations the router began to drop clock rules one net at a time
+(GRT-0273), each followed by another round of iterations. A global route of
+the same database with the rules off showed why (grt-top-4, five iterations)::
+
+   Total    5313750  802845  15.11%   1 / 1 / 378
+
+369 of the 378 came from one net (``net15638``) that a repair buffer in the
+south channel drove to one in the north strip, over partition 1. Repair
+buffers are placed where the timer wants them and become legal only at the
+next detailed placement, so the channel step of the tree stage, which ran
+before it, could not see the net. The channel step now runs after
+legalization, and once more before global routing, where it found three
+such nets in cts-top-17.
+
+route-top-3 then reached zero overflow in 19 minutes, with one clock rule
+dropped on the way, and stopped at the first repair on the global routes::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: route.tcl, 43 EST-0104
+
+Three short trials on the same database, each up to that repair, showed the
+cause. With the placement parasitics estimated before the SDC was read (the
+order that the tree stage now uses), the error came back whether or not the
+parasitics were estimated again after ``global_route -start_incremental``.
+With the SDC read first, as before, repair went through. ``route.tcl`` reads
+the SDC first again, and takes the clock rules off before global routing, so
+that the router no longer drops them one by one. With the rules off, global
+routing took 1.6 minutes instead of 19 and still reached zero overflow.

@@ -2,9 +2,11 @@ set stage_input build/$::env(BLOCK)/cts.odb
 source flow/lib/read.tcl
 source $platform/setRC.tcl
 source flow/$block/clock.tcl
-# The ports' reference register is picked with wire parasitics in place, as in the tree stage.
+# The SDC is read before any parasitics here. With placement parasitics estimated first, as in
+# the tree stage, repair on the global routes stopped on EST-0104 (route-top-3 and a trial of
+# each order). The ports' reference register is then picked from arrivals without wires, which
+# the balanced tree keeps within about 100 ps of the mean.
 set ::clock_tree_built 1
-estimate_parasitics -placement
 read_sdc constraints/$block.func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
@@ -21,6 +23,17 @@ if {[file exists flow/$block/channels.tcl]} {
   source flow/$block/channels.tcl
   if {[route_through_channels {SIGNAL CLOCK}] > 0} {
     detailed_placement
+  }
+}
+
+# CLOCK RULES
+# The global router drops a clock net's double spacing by itself when it cannot clear the
+# overflow, one net at a time, and each time it ran its extra iterations again (grt-top-2 took
+# 25 minutes and did not finish). The rules are taken off beforehand, and clock wires are routed
+# at the default width and spacing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
   }
 }
 
