@@ -174,3 +174,18 @@ With the SDC read first, as before, repair went through. ``route.tcl`` reads
 the SDC first again, and takes the clock rules off before global routing, so
 that the router no longer drops them one by one. With the rules off, global
 routing took 1.6 minutes instead of 19 and still reached zero overflow.
+
+cts-top-18: a trunk for the partition gates (trial)
+---------------------------------------------------
+
+The partitions set the balance target of cts-top-17 (their registers at about
+951 ps at SS), because their gates took the clock from the tree builder's root
+in the north strip, back down a channel. cts-top-18 was a trial in a copy of
+the repository: the four partition gates hung on a chain of BUFx24 repeaters
+along the south channel, fed from the clock pin and joined to it only after
+the tree was built. The gates then saw the clock at 673 to 690 ps, the leaves
+were balanced to 899 ps (928 ps in cts-top-17) with 662 buffers, and the
+latest leaf came from the top's own tree, whose path from the clock pin to its
+root alone took about 260 ps. The gain was too small for another repair and
+routing run in this pass, and the trunk was not taken into the flow. The
+insertion delay needs the top's own tree rebuilt from a root near the pin.

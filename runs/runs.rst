@@ -479,3 +479,53 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - not read
      - ``route-3.rst``
+   * - cts-top-17
+     - prp_top, stranded clock buffers moved across the row
+     - clock tree, setup and hold repair
+     - -156.9 (``veh_valid`` input)
+     - -3.1
+     - 10.0 (3,491 hold buffers)
+     - not run
+     - not run
+     - 6,910
+     - ``route-3.rst``
+   * - cts-top-18
+     - prp_top, partition gates on a south-channel trunk (trial in a copy)
+     - clock tree only, balanced to 899 ps
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``route-3.rst``
+   * - route-top-2
+     - prp_top, routing of cts-top-17
+     - global route, stopped while dropping clock rules after 50 iterations
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 6,910
+     - ``route-3.rst``
+   * - grt-top-4
+     - prp_top, global route of cts-top-17, clock rules off, 5 iterations
+     - global route (diagnosis)
+     - not read
+     - not read
+     - not read
+     - 378 (369 on one net over partition 1)
+     - not run
+     - 6,910
+     - ``route-3.rst``
+   * - route-top-3
+     - prp_top, channel step before global routing
+     - global route (zero overflow in 19 minutes), stopped by EST-0104 in repair
+     - -150.1 (global routes)
+     - -24.8
+     - -254.5
+     - 0
+     - not run
+     - 6,912
+     - ``route-3.rst``

@@ -335,7 +335,7 @@ foreach inst [$db_block getInsts] {
     }
   }
   set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster $clock_leaf_buffer] [$inst getName]_clock]
-  set clock [odb::dbNet_create $db_block [$inst getName]_clock]
+  set clock [odb::dbNet_create $db_block [$inst getName]_clock_net]
   $clock setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $clock
