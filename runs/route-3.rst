@@ -189,3 +189,57 @@ latest leaf came from the top's own tree, whose path from the clock pin to its
 root alone took about 260 ps. The gain was too small for another repair and
 routing run in this pass, and the trunk was not taken into the flow. The
 insertion delay needs the top's own tree rebuilt from a root near the pin.
+
+route-top-4: the top routed
+---------------------------
+
+route-top-4 (``make``'s route, final and GDS steps, eight threads) routed
+cts-top-17 to the end. The channel step sent three repair nets through the
+channels, global routing reached zero overflow in 50 seconds, and the
+detailed router cleared its violations in seven iterations::
+
+   Number of violations = 13903, 2008, 1634, 172, 25, 25, 0
+   route 3363.82 s 17768396 kB
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global routes
+     - after repair
+     - final extraction (SS)
+   * - setup WNS (ps)
+     - -209.2
+     - -141.1
+     - -193.8
+   * - setup TNS (ns)
+     - -9.7
+     - -8.0
+     - -19.4
+   * - hold (ps)
+     - -60.6
+     - -17.3 (1,597 more hold buffers, the repair's cap)
+     - -69.2
+   * - slew violations
+     - 156
+     - 20
+     - 82
+   * - cells before fill
+     - 52,534
+     - 54,293
+     - 54,293
+
+The worst setup paths at the final stage run from an ungated sequencer
+register through about 20 levels of logic, two of them hold buffers, to the
+ephemeris loader's ionosphere and troposphere staging registers (-193.8 ps).
+They were within 0.2 ps at placement with ideal clocks, so the propagated
+clock and the hold buffers on shared logic cost them close to 200 ps. Register
+latencies reach 1,038 ps from the ``clk`` pin.
+
+The buffer that each SRAM clock pin hangs on and its output net had the same
+name, which every netlist reader at sign-off rejected (Yosys: "Cannot add
+cell ... because a signal with the same name was already created"). The three
+nets were renamed in the routed database by a short script before the final
+stage was run again, and ``clock_leaves.tcl`` now names the net apart from
+the buffer. A rename leaves wires and cells as they were, but a rebuild from
+the committed scripts has not been run to confirm it.

@@ -529,3 +529,33 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - 6,912
      - ``route-3.rst``
+   * - route-top-4
+     - prp_top, clock rules off, SDC read before parasitics
+     - routed, final, GDS
+     - -193.8 (final extraction)
+     - -19.4
+     - -69.2 (5,088 hold buffers in all)
+     - 0
+     - 0
+     - 7,062 before fill
+     - ``route-3.rst``
+   * - so-top-1
+     - prp_top, sign-off of route-top-4 without the DRC deck
+     - sign-off, 17 checks pass, 8 fail
+     - -193.8
+     - -19.4
+     - -69.2 (func), -759.7 (shift)
+     - 0
+     - not run
+     - 6,905
+     - ``signoff-2.rst``
+   * - so-top-1f
+     - prp_top, function checks beside so-top-1
+     - bench 16 of 16, coverage pass, mutants pass, gatesim 0 of 24
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-2.rst``

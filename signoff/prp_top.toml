@@ -58,6 +58,12 @@ lef = "build/prp_part/prp_part.lef"
 gds = "build/prp_part/final.gds"
 lib = { slow = "build/prp_part/prp_part_ss.lib", typical = "build/prp_part/prp_part_tt.lib", fast = "build/prp_part/prp_part_ff.lib" }
 
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["eph_data[52]", "eph_data[53]", "eph_data[54]", "eph_data[55]", "eph_data[56]", "eph_data[57]", "eph_data[58]", "eph_data[59]"]
+reason = "reserved bits of the ephemeris word, which the interface note (Ephemeris stream) leaves ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
