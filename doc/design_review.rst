@@ -226,6 +226,7 @@ must show the fix.
      - No document shares the 600 ps insertion delay between the trunk, the
        gates and the partition tree.
      - medium
-     - Open. The tree runs give 760 to 840 ps at SS, so the target is missed
-       and the budget belongs with the fix.
-     - ``runs/clock-1.rst``
+     - Open. The routed top clocks its registers up to 1,038 ps after the
+       pin at SS, so the target is missed and the budget belongs with the
+       fix, a root for the top's own tree near the pin.
+     - ``runs/clock-1.rst``, ``runs/route-3.rst``

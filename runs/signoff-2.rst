@@ -71,3 +71,12 @@ The combined static drop, from this run and so-part-3, passes:
 ``check_ir_combined.py`` reads 1.424% in the top and 0.273% in the partition,
 2.122% at 1.25 times load against 3%. The top's figure rests on typical-only
 SRAM views and is an estimate.
+
+The scan shift check on route-top-4's netlists, with the partitions' final
+netlist, passes on all 20 chains (``make check-scan``'s script, once it had a
+model of the ICGx4 clock gate). ``check_clock_gates.tcl`` on the routed top
+finds 88.4% of the top's own flops behind clock gates, against 90%: 683
+ungated flops on ``clk`` (the sequencer's ungated branch, the gate enables and
+the synchronizers) and 54 on ``ring_clk``. The whole design, with the
+partitions' flops, has not been summed.
+
