@@ -243,3 +243,39 @@ nets were renamed in the routed database by a short script before the final
 stage was run again, and ``clock_leaves.tcl`` now names the net apart from
 the buffer. A rename leaves wires and cells as they were, but a rebuild from
 the committed scripts has not been run to confirm it.
+
+Stage times of the top
+----------------------
+
+These are the wall times of the stages that built route-top-4 and so-top-1,
+each started on its own, on this machine's 15 cores (eight threads from the
+tree stage on). They are not from one ``make signoff`` run, which has not been
+made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+     - peak memory (GB)
+   * - floorplan
+     - 183
+     - 2.8
+   * - placement
+     - 333
+     - 2.1
+   * - clock tree
+     - 177
+     - 1.8
+   * - tree repair
+     - 711
+     - 2.0
+   * - routing
+     - 3,364
+     - 17.8
+   * - final views
+     - 60
+     - 2.1
+   * - sign-off without DRC
+     - 1,115
+     -
