@@ -80,3 +80,16 @@ ungated flops on ``clk`` (the sequencer's ungated branch, the gate enables and
 the synchronizers) and 54 on ``ring_clk``. The whole design, with the
 partitions' flops, has not been summed.
 
+Flat timing (``make check-flat`` on so-top-1 and so-part-3, both netlists and
+each copy's parasitics)::
+
+   corner mode   setup_ps      hold_ps       latency_ps     skew_ps       unclocked
+   SS     func   -193.8 FAIL   -69.2 FAIL    1049.5 FAIL    209.2 FAIL    16.0 FAIL
+   TT     func     70.7        -54.3 FAIL     828.9 FAIL    156.1 FAIL    16.0 FAIL
+   FF     func    119.6        -66.8 FAIL     704.0 FAIL    148.2 FAIL    16.0 FAIL
+   SS     shift   417.7 PASS  -759.7 FAIL     942.5 FAIL     61.2 PASS   47013.0 FAIL
+
+The flat setup and hold figures equal the top's own, so no boundary path is
+worse than the top's worst. The flat skew includes the partitions' own trees.
+The unclocked count in shift is the limitation that the README describes.
+
