@@ -1203,6 +1203,7 @@ module prp_tb;
     ring_rst_n = 1'b0;
     #(RESET_NS);
     checks_on = 1'b1;
+    $asserton;
     #($urandom_range(0, 20000) / 1000.0);
     rst_n = 1'b1;
     #($urandom_range(0, 20000) / 1000.0);
@@ -1991,6 +1992,9 @@ module prp_tb;
     register_count = 13;
     errors = 0;
     checks_on = 1'b0;
+    // The design's own assertions wait for the first reset, because a partition's reset is a top
+    // register that starts at an arbitrary value in the netlist runs.
+    $assertoff;
     cycle = 0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
