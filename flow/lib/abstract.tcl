@@ -4,13 +4,17 @@ source flow/lib/read.tcl
 source $platform/setRC.tcl
 source flow/$block/clock.tcl
 
-# CONSTRAINTS WITHOUT PORT DRIVERS
+# CONSTRAINTS WITHOUT PORT DRIVERS OR MODE
 # The timing model would count the clock port's driving cell into every arc, so the views are
-# written from a copy of the SDC that leaves set_driving_cell out.
+# written from a copy of the SDC that leaves set_driving_cell out. The copy also leaves out the
+# case analysis of the functional mode, which held the chains at 0 and gave the views no scan
+# arcs, so that the top's chain outputs through the partitions were unconstrained in shift
+# (so-top-1). The top holds the scan ports itself in each mode.
 set source [open constraints/$block.func.sdc]
 set text [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text
+regsub -all -line {^\s*set_case_analysis\s.*$} $text "" text
 set copy [open $build/abstract.sdc w]
 puts $copy $text
 close $copy
