@@ -111,8 +111,11 @@ checks: check-clock-gates check-vt check-utilization check-reset-x check-scan ch
   check-ir
 
 check-clock-gates: build/prp_part/$(CHECK_STAGE).odb build/prp_top/$(CHECK_STAGE).odb
-	CHECK_DB=build/prp_part/$(CHECK_STAGE).odb CHECK_GATED_PORTS=clk $(RUN_CHECK) scripts/check_clock_gates.tcl
-	CHECK_DB=build/prp_top/$(CHECK_STAGE).odb CHECK_GATED_BLOCKS=prp_part $(RUN_CHECK) scripts/check_clock_gates.tcl
+	@mkdir -p build/checks
+	CHECK_DB=build/prp_part/$(CHECK_STAGE).odb CHECK_GATED_PORTS=clk \
+	  CHECK_COUNTS_OUT=build/checks/clock_gates_prp_part.txt $(RUN_CHECK) scripts/check_clock_gates.tcl
+	CHECK_DB=build/prp_top/$(CHECK_STAGE).odb CHECK_GATED_BLOCKS=prp_part \
+	  CHECK_BLOCK_COUNTS=build/checks/clock_gates_prp_part.txt $(RUN_CHECK) scripts/check_clock_gates.tcl
 
 check-vt: build/prp_part/$(CHECK_STAGE).odb build/prp_top/$(CHECK_STAGE).odb
 	CHECK_DB=build/prp_part/$(CHECK_STAGE).odb $(RUN_CHECK) scripts/check_vt_share.tcl

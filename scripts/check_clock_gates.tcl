@@ -205,9 +205,43 @@ foreach name $gated_blocks {
   incr ungated_block_pins [expr {$total - $gated_pins}]
 }
 
-# REPORT
+# HARDENED BLOCKS
+# A block's own run writes its counts to CHECK_COUNTS_OUT. The top's run reads them from the
+# files in CHECK_BLOCK_COUNTS and adds them once for every instance, so that its verdict covers
+# the whole design.
 set gated [expr {$behind_icg + $behind_port}]
 set share [expr {100.0 * $gated / $flops}]
+if {[info exists ::env(CHECK_COUNTS_OUT)]} {
+  set channel [open $::env(CHECK_COUNTS_OUT) w]
+  puts $channel "[$block getName] $flops $gated"
+  close $channel
+}
+set all_flops $flops
+set all_gated $gated
+set block_lines {}
+if {[info exists ::env(CHECK_BLOCK_COUNTS)]} {
+  foreach file $::env(CHECK_BLOCK_COUNTS) {
+    if {![file isfile $file]} {
+      abort "block counts $file do not exist"
+    }
+    set channel [open $file]
+    set text [string trim [read $channel]]
+    close $channel
+    if {![regexp {^(\S+) ([0-9]+) ([0-9]+)$} $text -> name block_flops block_gated] || $block_gated > $block_flops} {
+      abort "block counts $file do not read as 'name flops gated': '$text'"
+    }
+    set copies [llength [lsearch -all [lmap inst $blocks {[$inst getMaster] getName}] $name]]
+    if {$copies == 0} {
+      abort "block counts $file name $name, which has no instance in [$block getName]"
+    }
+    incr all_flops [expr {$copies * $block_flops}]
+    incr all_gated [expr {$copies * $block_gated}]
+    lappend block_lines [format "  %-22s %d x %d flops, %d gated" $name $copies $block_flops $block_gated]
+  }
+}
+set all_share [expr {100.0 * $all_gated / $all_flops}]
+
+# REPORT
 puts "check_clock_gates: [$block getName] in $::env(CHECK_DB)"
 puts [format "  flops                  %d" $flops]
 puts [format "  behind an ICG          %d" $behind_icg]
@@ -225,9 +259,16 @@ if {$ungated_block_pins} {
   puts "check_clock_gates: FAIL $ungated_block_pins clock pins of [join $gated_blocks] are not behind an ICG"
   exit 1
 }
-if {$share >= $limit} {
-  puts [format "check_clock_gates: PASS %.1f%% of flops gated, limit %.1f%%" $share $limit]
+foreach line $block_lines {
+  puts $line
+}
+if {[llength $block_lines]} {
+  puts [format "  own flops gated        %.1f%%" $share]
+  puts [format "  whole design           %d flops, %d gated" $all_flops $all_gated]
+}
+if {$all_share >= $limit} {
+  puts [format "check_clock_gates: PASS %.1f%% of flops gated, limit %.1f%%" $all_share $limit]
 } else {
-  puts [format "check_clock_gates: FAIL %.1f%% of flops gated, limit %.1f%%" $share $limit]
+  puts [format "check_clock_gates: FAIL %.1f%% of flops gated, limit %.1f%%" $all_share $limit]
   exit 1
 }

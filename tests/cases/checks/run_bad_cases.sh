@@ -54,6 +54,10 @@ expect clock_gates_ungated 1 run_tcl check_clock_gates.tcl "$work/clock_gates_un
 expect clock_gates_unknown_cell 2 run_tcl check_clock_gates.tcl "$work/clock_gates_unknown_cell.odb"
 expect clock_gates_block_ungated 1 run_tcl check_clock_gates.tcl "$work/clock_gates_block_ungated.odb" \
   CHECK_GATED_BLOCKS=fakeram7_64x256
+expect clock_gates_bad_counts 2 run_tcl check_clock_gates.tcl "$work/clock_gates_block_ungated.odb" \
+  CHECK_BLOCK_COUNTS="$cases/clock_gates_counts_short.txt"
+expect clock_gates_block_counts 1 run_tcl check_clock_gates.tcl "$work/clock_gates_block_ungated.odb" \
+  CHECK_BLOCK_COUNTS="$cases/clock_gates_counts_ungated.txt"
 expect vt_slvt_heavy 1 run_tcl check_vt_share.tcl "$work/vt_slvt_heavy.odb"
 expect utilization_sparse 1 run_tcl check_utilization.tcl "$work/utilization_sparse.odb"
 expect utilization_unplaced 2 run_tcl check_utilization.tcl "$work/utilization_unplaced.odb"
