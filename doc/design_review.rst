@@ -5,8 +5,11 @@ The plan was reviewed against the requirements by working concrete cases
 through it by reading and calculation, with no flow run. A second reading added
 cases 12 to 17. Cases 18 to 20 came from the bench and from placement and
 clock tree runs. The clock plan that case 20 changed was then read again
-against the requirements in the same way, which gave cases 21 to 26. Every case below held for the plan as first written, and the
-plan has been changed for each. The last column names the test or run that
+against the requirements in the same way, which gave cases 21 to 26. The
+clock trunk that replaced the tree builder's top tree was read once more, with
+only the requirements and the clocking section of the specification, which
+gave cases 27 to 32. Every case below held for the plan as first written, and
+the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
 .. list-table::
@@ -226,7 +229,56 @@ must show the fix.
      - No document shares the 600 ps insertion delay between the trunk, the
        gates and the partition tree.
      - medium
-     - Open. The routed top clocks its registers up to 1,038 ps after the
-       pin at SS, so the target is missed and the budget belongs with the
-       fix, a root for the top's own tree near the pin.
-     - ``runs/clock-1.rst``, ``runs/route-3.rst``
+     - The specification now gives the budget of the trunk (Clocks and
+       resets). The routed top of route-top-4 clocked its registers up to
+       1,038 ps after the pin at SS, and the trunk was built for that.
+     - ``runs/clock-1.rst``, ``runs/route-3.rst``, ``runs/clock-2.rst``
+   * - 27
+     - The budget adds to 625 ps at the east column's latest register, and a
+       partition balanced on its mean latency of 212.5 ps reaches 676.5 ps at
+       its latest register, 77 ps over the 600 ps target.
+     - high
+     - Open. The trunk is near the wire's limit (0.49 ps/um), so the
+       remaining step is a shorter local stage, for example two landings in
+       the east column. The miss stays in ``signoff/pending``.
+     - ``make check-flat``, latency
+   * - 28
+     - The partition's view gives 162 to 263 ps inside the partition, 101 ps
+       apart, so with the partition balanced on its mean the flat skew
+       exceeds 100 ps before the top's own spread is added.
+     - high
+     - Open. Flat timing (check-flat on so-top-1 and so-part-3) measured a
+       partition's registers over 78 ps at SS (942 to 1,020 ps), less than
+       the view's 101 ps, whose extremes were not traced. Balancing on the
+       mean keeps the top's leaves inside the partition's window.
+     - ``make check-flat``, skew
+   * - 29
+     - Every leaf balanced near 626 ps leaves no room for the 550 ps output
+       budget on the result port.
+     - none
+     - No change. Stream budgets count from the mean clock arrival (the
+       constraints note), so the result paths pay only the 5% derates on the
+       latency, about 63 ps between launch and capture.
+     - sign-off slack, output setup
+   * - 30
+     - The clocking section did not say that shift opens every gate. A gate
+       whose enable register shifts a 0 would stop its part of a chain.
+     - low
+     - Wording only. The test pin of every gate and of every copy is
+       ``scan_mode``.
+     - ``make check-scan`` on the final netlists
+   * - 31
+     - A chain input has a minimum input delay of 0 against the clock pin,
+       and its first register is clocked about 630 ps (top) to 680 ps
+       (partition) after the pin, so the path needs about 700 ps of delay
+       for hold in shift.
+     - medium
+     - The tree repair stage repairs hold once more with the shift
+       constraints, on every chain input, the partitions' included.
+     - sign-off slack, hold in shift
+   * - 32
+     - The budget table used 295 ps for 600 um of trunk but stated
+       0.45 ps/um, which gives 270 ps.
+     - low
+     - The rate is 0.49 ps/um, from the tree stage's estimate (cts-top-25).
+     - the specification's budget table

@@ -128,16 +128,16 @@ Outline
      - ``u_part0`` (west) to ``u_part3`` (east), all R0
    * - channels
      - 3 x 4.32 um
-     - repeaters and feed-through between partitions, and the enable of
-       the partition to the east on its way to its root gate (the west
-       column serves ``u_part0``)
+     - repeaters and feed-through between partitions, a clock riser in
+       each, and the enable of the partition to the west on its way to its
+       root gate (the east column's edge serves ``u_part3``)
    * - east column
      - 50.112 um
      - trajectory and atmosphere units and SRAMs, merge
    * - south channel
      - 8.1 um
-     - clock trunk, the partitions' root gates below their south pins, scan
-       routes
+     - clock trunk with a buffer at the foot of each channel, the partitions'
+       root gates below their south pins, scan routes
    * - north strip
      - 25.38 um
      - down-bus and up-bus pipelines, pass sequencer, ephemeris loader

@@ -442,16 +442,63 @@ configured with ``run`` at 0, so every gate is closed then. The loader sends
 to a partition only after its gate has been open for two cycles, and a gate
 closes only after ``up_busy`` has been low for two cycles.
 
-The root gates stay at the first level of the tree. A partition's gate is
-placed just below its partition's clock pin, so that its trunk runs along the
-south channel, and the top's own gate beside the register that drives its
-enable. A partition gate's enable comes from the north strip and goes through
-two repeaters at the ends of the channel west of the partition, because over a
-partition only M7 is free. The enable has most of a cycle for that wire, since
-the gate is clocked a few hundred picoseconds before its enable register. The
-gates that synthesis infers from register enables in the top's datapath are
-cloned onto the leaf nets of their trees, so that each is clocked with its own
-flops, and every leaf is balanced to the latest one.
+The clock is distributed by a trunk of BUFx24 buffers built by the flow
+rather than by the tree builder:
+
+* The trunk runs east along the south channel, with a buffer at the foot of
+  each channel between partitions. Each partition's gate sits below its
+  partition's clock pin on the trunk segment that passes there.
+* Risers go up the three channels to the north strip on M7, and one goes up
+  the east column to the mean height of its registers.
+* Each landing drives one region of the top: a copy of the top's datapath gate
+  (all copies share its enable) and, through one more buffer, the region's
+  ungated registers. The tree builder grows only the trees below these two
+  branches of each region.
+* The gates that synthesis infers from register enables are copied once for
+  every group of up to 16 of their registers. Each copy (ICGx8DC) stands
+  among its group and drives it directly.
+* Every leaf, and each partition's clock pin with the partition's mean
+  internal latency added, is then balanced to the latest leaf with buffer
+  chains.
+
+The test pin of every gate, copies included, is ``scan_mode``, so every gate
+is open in shift.
+
+A partition gate's enable comes from the north strip and goes through two
+repeaters at the ends of the channel east of the partition, because over a
+partition only M7 is free. Its enable register stands beside the north
+repeater, at the balanced latency, so the enable has most of a cycle for the
+wire.
+
+Insertion delay budget at SS, from the tree stage's estimate (cts-top-25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - delay (ps)
+   * - pin to the trunk's first buffer
+     - 35
+   * - trunk to the foot of the east column, 600 um
+     - 297
+   * - riser to the column landing, 125 um
+     - 55
+   * - region gate
+     - 40
+   * - local tree and enable gate copy
+     - 200
+   * - latest register of the top
+     - 626
+   * - partition gate and pin, after balance
+     - about 415
+   * - partition tree, from its view
+     - 162 to 263
+
+Buffered M6 wire costs about 0.49 ps/um at SS with 148 um between buffers,
+and a hand estimate of its Elmore delay shows no gain from another spacing. The east column
+is 600 um of trunk from the pin, so the 600 ps target is missed by about
+30 ps at the top's latest register and by about 80 ps in the partitions,
+whose trees are balanced on their mean latency.
 
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the

@@ -31,7 +31,11 @@ if {[file exists flow/$block/clock_root.tcl]} {
 # Dummy loads are left out, because the inverter that the builder takes for them has a Liberty
 # view but no LEF cell in this kit.
 read_sdc constraints/$block.func.sdc
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+set tree_nets {}
+if {[info exists clock_tap_nets]} {
+  set tree_nets [list -clk_nets $clock_tap_nets]
+}
+clock_tree_synthesis {*}$tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -sink_clustering_buffer $clock_leaf_buffer -repair_clock_nets -dont_use_dummy_load -balance_levels
 

@@ -56,6 +56,22 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
 
+# SHIFT HOLD
+# In shift a chain input meets its first register with no delay, while that register's clock
+# comes through the whole tree, and the functional mode holds the inputs by case analysis. The
+# top's scan_in[17] missed hold by 759.7 ps in shift (so-top-1), so hold is repaired once more
+# with the shift constraints, and the functional ones are read back after. scan_mode is left
+# free for this repair, because the timer passes no clock through a gate whose test pin is held
+# at 1, and the registers behind the gates, the partitions' included, went untimed (cts-top-25
+# found 1 endpoint in shift).
+unset_case_analysis [get_ports scan_in*]
+read_sdc constraints/$block.shift.sdc
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+read_sdc constraints/$block.func.sdc
+estimate_parasitics -placement
+
 # CHANNEL DETOURS
 # The repair buffers are legalized first, since until then some stand over a partition.
 detailed_placement

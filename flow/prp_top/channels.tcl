@@ -184,3 +184,40 @@ proc move_stranded_buffers {} {
   puts "channels: $moved clock buffers moved across the partition row"
   return $moved
 }
+
+# Every clock tree of the top grows from the north strip or the east column, but the builder
+# puts some branch points over a partition, and legalization then drops them into the south
+# channel, two crossings away from their loads (a gated branch took 250 ps more in cts-top-21).
+# Such a buffer moves to the nearer of the north strip and, beside the last partition, the east
+# column.
+proc lift_clock_buffers {} {
+  set db_block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] eq "prp_part"} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set column_x [tcl::mathfunc::max {*}[lmap box $partitions {$box xMax}]]
+  set lifted 0
+  foreach inst [$db_block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $partitions {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set north_y [expr {[$box yMax] + [ord::microns_to_dbu 1.0]}]
+      if {[$box xMax] == $column_x && $column_x - $x < $north_y - $y} {
+        $inst setLocation [expr {$column_x + [ord::microns_to_dbu 1.0]}] $y
+      } else {
+        $inst setLocation $x $north_y
+      }
+      incr lifted
+    }
+  }
+  puts "channels: $lifted clock buffers lifted off the partitions"
+  return $lifted
+}

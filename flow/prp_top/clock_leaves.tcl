@@ -160,8 +160,9 @@ proc all_leaves {} {
 }
 
 # CHANNEL DETOURS
-# The builder's buffers are legalized first, since until then some stand over a partition.
+# The builder's buffers over a partition are lifted off it before they are legalized.
 source flow/$block/channels.tcl
+lift_clock_buffers
 detailed_placement
 move_stranded_buffers
 detailed_placement
@@ -171,6 +172,10 @@ estimate_parasitics -placement
 
 set leaves [all_leaves]
 set target [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+foreach leaf [lrange [lsort -real -decreasing -index 1 $leaves] 0 4] {
+  lassign $leaf pin arrival
+  puts [format "cts: leaf %s/%s at %.0f ps before the balance" [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival]
+}
 
 # BALANCE PASSES
 # A delay that every leaf below a pin needs goes in once, in front of that pin, and only the rest
@@ -248,8 +253,7 @@ proc balance_pin {pin counts already} {
     lassign [dict get $counts $pin] count flops
     set rest [expr {$count - $already}]
     if {$rest > 0 && [llength $flops] > 0} {
-      set names [lmap flop $flops {string cat [[$flop getInst] getName] / [[$flop getMTerm] getName]}]
-      insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins $names] -buffer_name balance
+      insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [lmap flop $flops {sta_pin $flop}] -buffer_name balance
       incr delay_buffers
       foreach other [[[lindex $flops 0] getNet] getITerms] {
         if {[$other isOutputSignal]} {

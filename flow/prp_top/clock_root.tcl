@@ -68,7 +68,7 @@ foreach gate $root_gates {
 # A partition gate's enable comes from the north strip, and over a partition only M7 is free.
 # The global router took the straight line over the partition on a blocked layer and never
 # cleared the overflow (369 gcells a net, route-top-1). The enable therefore goes through two
-# repeaters, one at each end of the channel west of the partition, so that its long wire runs
+# repeaters, one at each end of the channel east of the partition, so that its long wire runs
 # down the channel. The enable register and its inverter move beside the north repeater, because
 # where the placer left them, part 0's enable took 800 ps to reach the west column and missed by
 # 342 ps (cts-top-13). Repair may buffer that wire, and its buffers then fall in the channel too.
@@ -80,7 +80,7 @@ foreach item $channel_gates {
   lassign $item gate partition enable_cells
   lassign [$partition getLocation] part_x part_y
   set part_top [expr {$part_y + [[$partition getMaster] getHeight]}]
-  set x [expr {$part_x - $channel_offset}]
+  set x [expr {$part_x + [[$partition getMaster] getWidth] + $channel_offset}]
   set enable [[$gate findITerm ENA] getNet]
   set name [string map {. _} [$gate getName]]
   set north [odb::dbInst_create $db_block $repeater_master ${name}_enable_north]
@@ -109,3 +109,6 @@ detailed_placement
 foreach gate $root_gates {
   $gate setPlacementStatus FIRM
 }
+
+# CLOCK TRUNK
+source flow/$block/clock_trunk.tcl
