@@ -51,11 +51,22 @@ build/prp_part/cts.odb: $(call content,build/prp_part/clock_tree.odb flow/lib/ct
 build/prp_part/route.odb: $(call content,build/prp_part/cts.odb flow/lib/route.tcl)
 	$(call openroad_stage,prp_part,route,route,$(LATE_STAGE))
 
+# The top's ECO stage repairs what the extracted parasitics of the routed database still show,
+# and routes the block again on new guides. The partition has none, because its detailed route
+# in that stage grew past 30 GB and was stopped by the system (eco-part-4).
+build/prp_top/eco.odb: $(call content,build/prp_top/route.odb flow/lib/eco.tcl)
+	$(call openroad_stage,prp_top,eco,eco,$(LATE_STAGE))
+
 # Make would take the DEF and the netlist for intermediate files of the pattern and delete them.
 .PRECIOUS: build/%/final.def build/%/final.v
 
-build/%/final.odb build/%/final.def build/%/final.v &: $(call content,build/%/route.odb flow/lib/final.tcl)
-	$(call openroad_stage,$*,final,final)
+build/prp_part/final.odb build/prp_part/final.def build/prp_part/final.v &: \
+  $(call content,build/prp_part/route.odb flow/lib/final.tcl)
+	$(call openroad_stage,prp_part,final,final)
+
+build/prp_top/final.odb build/prp_top/final.def build/prp_top/final.v &: \
+  $(call content,build/prp_top/eco.odb flow/lib/final.tcl)
+	$(call openroad_stage,prp_top,final,final,FINAL_SOURCE=eco)
 
 # GDS
 # The layer map comes from the platform's KLayout technology, with LEF paths for this block.

@@ -1,4 +1,5 @@
-set stage_input build/$::env(BLOCK)/route.odb
+set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
+set stage_input build/$::env(BLOCK)/$final_source.odb
 source flow/lib/read.tcl
 source $platform/setRC.tcl
 
