@@ -238,19 +238,23 @@ must show the fix.
        partition balanced on its mean latency of 212.5 ps reaches 676.5 ps at
        its latest register, 77 ps over the 600 ps target.
      - high
-     - Open. The trunk is near the wire's limit (0.49 ps/um), so the
-       remaining step is a shorter local stage, for example two landings in
-       the east column. The miss stays in ``signoff/pending``.
+     - Open. Flat timing of eco-top-5 reads 727.3 ps at SS, with the top's
+       registers at 522.5 to 615.9 ps and the partitions' later, because
+       their balance chains came out slower at extraction than estimated.
+       The next steps are to balance the partition pins against extraction
+       and to shorten the east column's local stage. The miss stays in
+       ``signoff/pending``.
      - ``make check-flat``, latency
    * - 28
      - The partition's view gives 162 to 263 ps inside the partition, 101 ps
        apart, so with the partition balanced on its mean the flat skew
        exceeds 100 ps before the top's own spread is added.
      - high
-     - Open. Flat timing (check-flat on so-top-1 and so-part-3) measured a
-       partition's registers over 78 ps at SS (942 to 1,020 ps), less than
-       the view's 101 ps, whose extremes were not traced. Balancing on the
-       mean keeps the top's leaves inside the partition's window.
+     - Open. Flat timing measured a partition's registers over 78 ps at SS
+       (check-flat on so-top-1 and so-part-3), less than the view's 101 ps,
+       whose extremes were not traced. On eco-top-5 the flat skew is
+       204.9 ps at SS, mostly the offset between the partitions and the top
+       of case 27.
      - ``make check-flat``, skew
    * - 29
      - Every leaf balanced near 626 ps leaves no room for the 550 ps output

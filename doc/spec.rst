@@ -495,10 +495,12 @@ Insertion delay budget at SS, from the tree stage's estimate (cts-top-25):
      - 162 to 263
 
 Buffered M6 wire costs about 0.49 ps/um at SS with 148 um between buffers,
-and a hand estimate of its Elmore delay shows no gain from another spacing. The east column
-is 600 um of trunk from the pin, so the 600 ps target is missed by about
-30 ps at the top's latest register and by about 80 ps in the partitions,
-whose trees are balanced on their mean latency.
+and a hand estimate of its Elmore delay shows no gain from another spacing.
+The east column is 600 um of trunk from the pin, so the top's latest register
+lands near 600 ps. Flat timing of the routed top after its ECO
+(eco-top-5) measured the top's registers at 522.5 to 615.9 ps at SS and the
+partitions' at 607.1 to 727.3 ps, since their balance chains were slower at
+extraction than in the estimate, so the 600 ps target is missed.
 
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the

@@ -559,3 +559,113 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-2.rst``
+   * - gs-top-1
+     - prp_top, gate-level simulation of route-top-4 with the bench's assertion hold
+     - gatesim 24 of 24 (0 of 24 in so-top-1f)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-2.rst``
+   * - so-part-4
+     - prp_part, whole sign-off of route-part-2 with current RTL and bench
+     - sign-off OPEN, 24 checks pass, size, slack, clocks and electrical on the pending list
+     - -5.4 (``up_valid`` output)
+     - 0.0
+     - -2.6 (FF)
+     - 0
+     - 0 (deck)
+     - 13,099
+     - ``clock-2.rst``
+   * - cts-top-19 to cts-top-24
+     - prp_top, clock trunk trials on place-top-10, tree stage only
+     - tree, balanced to 858, 863, 1,013, 1,010, 768 and 627 ps
+     - not read
+     - not read
+     - not read
+     -
+     - not run
+     - not read
+     - ``clock-2.rst``
+   * - cts-top-25
+     - prp_top, clock trunk, partition views with scan arcs, shift hold repair
+     - tree and repair, balanced to 626 ps
+     - -42.3
+     - -0.7
+     - 10.0 (1,880 and 220 hold buffers)
+     -
+     - not run
+     - 6,747
+     - ``clock-2.rst``
+   * - route-top-5
+     - prp_top, routing of cts-top-25
+     - routed (42 minutes), final, GDS
+     - -104.0 (final extraction)
+     - -10.2
+     - -38.2
+     - 0
+     - 0
+     - 6,877 before fill
+     - ``clock-2.rst``
+   * - so-top-2
+     - prp_top, sign-off of route-top-5 without ECO and DRC deck
+     - sign-off, 18 pass, structure, constrained and goals fail only on stale pending rows
+     - -104.0
+     - -9.7
+     - -38.2 (func), -180.4 (shift)
+     - 0
+     - not run
+     - 6,721
+     - ``clock-2.rst``
+   * - so-top-2f
+     - prp_top, function checks of route-top-5
+     - coverage, gatesim 24 of 24, mutants pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-2.rst``
+   * - eco-part-4
+     - prp_part, ECO stage on route-part-2
+     - stopped by the out-of-memory killer at 32 GB in detailed route
+     - -6.0 (after repair)
+     - not read
+     - 5.0 (after repair)
+     - not read
+     - not read
+     - not read
+     - ``clock-2.rst``
+   * - eco-top-5a
+     - prp_top, ECO on route-top-5, changed nets' wires only
+     - stopped in detailed route at 1.35 million violations
+     - -23.8 (after repair)
+     - -8.2
+     - 5.2 (after repair, both modes)
+     -
+     - not read
+     - not read
+     - ``clock-2.rst``
+   * - eco-top-5
+     - prp_top, ECO on route-top-5, every signal net routed again
+     - routed (0 violations, 59 minutes), final, GDS
+     - -62.4 (final extraction)
+     - -1.6
+     - 11.6 at SS
+     - 0
+     - 0
+     - 6,745
+     - ``clock-2.rst``
+   * - so-top-3
+     - prp_top, sign-off of eco-top-5 without the DRC deck, gatesim included
+     - sign-off, 22 pass, rtl, slack, clocks, electrical and levels open
+     - -62.4
+     - -1.2
+     - -28.5 (FF, func and shift)
+     - 0
+     - not run
+     - 6,745
+     - ``clock-2.rst``
