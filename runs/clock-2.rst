@@ -296,3 +296,15 @@ Other fixes in this pass
 - The partition was signed off again with the current RTL and bench
   (so-part-4, 24 checks pass, size, slack, clocks and electrical open as in
   so-part-3).
+
+DRC of the top (so-top-3d)
+--------------------------
+
+The deck ran alone on eco-top-5's GDS, on 330 of the die's 1,650 windows
+(2,738 s on twelve jobs). Two rules that stock blocks do not break failed::
+
+   rule/M4.W.3: 3332 markers, first at (591.51, 147.11) and (592.25, 146.72)
+   rule/V1.S.2: 3 markers, at (423.42, 229.87), (470.55, 235.27), (565.92, 239.39)
+
+The first M4.W.3 markers lie over partition 3, near its east edge. Neither
+rule was traced to its shapes in this pass.

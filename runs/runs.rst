@@ -669,3 +669,13 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - 6,745
      - ``clock-2.rst``
+   * - so-top-3d
+     - prp_top, DRC deck alone on eco-top-5's GDS, 330 of 1,650 windows
+     - drc open, M4.W.3 (3,332) and V1.S.2 (3)
+     -
+     -
+     -
+     -
+     - 3,335
+     -
+     - ``clock-2.rst``
