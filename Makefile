@@ -165,17 +165,19 @@ check-bad-cases:
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition's run goes beside the top's layout, and the top's run needs the partition's
-# report for its levels check. Each step runs even when an earlier one failed, and the target
-# fails unless all of them passed. The wall time of each stage is gathered in
-# build/stage_times.txt.
+# report for its levels check. The project checks then run three at a time. Each step runs even
+# when an earlier one failed, and the target fails unless all of them passed. The wall time of
+# each stage is gathered in build/stage_times.txt.
 SIGNOFF_JOBS ?= 4
+# The top's run comes last and alone, and its DRC deck gains most from more jobs.
+SIGNOFF_TOP_JOBS ?= 12
 
 .PHONY: signoff signoff-part signoff-top
 signoff:
 	@status=0; \
 	$(MAKE) -j2 signoff-part final-top || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k -j3 checks || status=1; \
 	for file in build/*/synth.time build/*/logs/*.time; do \
 	  if [ -f $$file ]; then echo "$$(dirname $$file): $$(cat $$file)"; fi; \
 	done > build/stage_times.txt; \
@@ -190,7 +192,7 @@ signoff-part: build/prp_part/final.gds
 signoff-top: build/prp_top/final.gds
 	@mkdir -p build/prp_top/logs
 	$(TIME) -f "signoff %e s %M kB" -o build/prp_top/logs/signoff.time \
-	  $(SIGNOFF) run signoff/prp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/prp_top
+	  $(SIGNOFF) run signoff/prp_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/prp_top
 
 
 # CI

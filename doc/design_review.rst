@@ -238,12 +238,12 @@ must show the fix.
        partition balanced on its mean latency of 212.5 ps reaches 676.5 ps at
        its latest register, 77 ps over the 600 ps target.
      - high
-     - Open. Flat timing of eco-top-5 reads 727.3 ps at SS, with the top's
-       registers at 522.5 to 615.9 ps and the partitions' later, because
-       their balance chains came out slower at extraction than estimated.
-       The next steps are to balance the partition pins against extraction
-       and to shorten the east column's local stage. The miss stays in
-       ``signoff/pending``.
+     - Open. Flat timing of eco-top-5 read 727.3 ps at SS, with the
+       partitions' registers later than the top's. The ECO now balances the
+       partition pins against the partition's own timing, which gave
+       618.1 ps (eco-top-8). Its useful skew then put delay buffers on
+       capturing registers with no cap on their arrival, and eco-top-10
+       reads 678.4 ps. The miss stays in ``signoff/pending``.
      - ``make check-flat``, latency
    * - 28
      - The partition's view gives 162 to 263 ps inside the partition, 101 ps
@@ -252,9 +252,10 @@ must show the fix.
      - high
      - Open. Flat timing measured a partition's registers over 78 ps at SS
        (check-flat on so-top-1 and so-part-3), less than the view's 101 ps,
-       whose extremes were not traced. On eco-top-5 the flat skew is
-       204.9 ps at SS, mostly the offset between the partitions and the top
-       of case 27.
+       whose extremes were not traced. The flat skew was 204.9 ps at SS on
+       eco-top-5, mostly the offset between the partitions and the top of
+       case 27, 104.7 ps once the partition pins were balanced (eco-top-8),
+       and 164.9 ps after the ECO's useful skew (eco-top-10).
      - ``make check-flat``, skew
    * - 29
      - Every leaf balanced near 626 ps leaves no room for the 550 ps output

@@ -507,6 +507,14 @@ out of the chains in front of the partition gates, which brought the flat
 figure to 618.1 ps with 104.7 ps of skew at SS (eco-top-8), still over the
 600 ps target.
 
+The top's leaves stand up to about 100 ps apart after that balance, and the
+ECO stage uses the spread for setup. A register that launches a failing path
+is moved onto the net ahead of its leaf buffer, and one that captures a
+failing path gets a BUFx4 of its own in front of its clock pin. Each move
+stays within the hold and setup slack of the register's other paths, no
+register moves past its clock gate, and port registers stay within 40 ps of
+their mean arrival. The step and its results are in ``runs/eco-2.rst``.
+
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the
 synchronizers every register has a synchronous reset. Each domain's reset is

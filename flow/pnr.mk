@@ -54,13 +54,18 @@ build/prp_part/route.odb: $(call content,build/prp_part/cts.odb flow/lib/route.t
 	$(call openroad_stage,prp_part,route,route,$(LATE_STAGE))
 
 # The top's ECO stage repairs what the extracted parasitics of the routed database still show,
-# and routes the block again on new guides. It reads the partition's clock latency from the
+# and routes the block again on new guides, in two rounds. It reads the partition's clock latency from the
 # partition's final report. The partition's detailed route in that stage grew past 30 GB and
 # was stopped by the system (eco-part-4), so its ECO only swaps threshold flavours, which keeps
 # every wire.
-build/prp_top/eco.odb: $(call content,build/prp_top/route.odb flow/lib/eco.tcl \
+build/prp_top/eco.odb: $(call content,build/prp_top/route.odb flow/lib/eco.tcl flow/lib/useful_skew.tcl \
   build/prp_part/reports/final_ss.rpt)
 	$(call openroad_stage,prp_top,eco,eco,$(LATE_STAGE))
+
+# A second round of the same ECO on the first one's routed database.
+build/prp_top/eco2.odb: $(call content,build/prp_top/eco.odb flow/lib/eco.tcl flow/lib/useful_skew.tcl \
+  build/prp_part/reports/final_ss.rpt)
+	$(call openroad_stage,prp_top,eco,eco2,$(LATE_STAGE) ECO_SOURCE=eco)
 
 build/prp_part/reports/eco_swaps.txt: $(call content,build/prp_part/route.odb flow/lib/eco_swap.tcl)
 	$(call openroad_stage,prp_part,eco_swap,eco_swap,$(LATE_STAGE))
@@ -76,8 +81,8 @@ build/prp_part/final.odb build/prp_part/final.def build/prp_part/final.v \
 	$(call openroad_stage,prp_part,final,final,FINAL_SOURCE=eco)
 
 build/prp_top/final.odb build/prp_top/final.def build/prp_top/final.v &: \
-  $(call content,build/prp_top/eco.odb flow/lib/final.tcl)
-	$(call openroad_stage,prp_top,final,final,FINAL_SOURCE=eco)
+  $(call content,build/prp_top/eco2.odb flow/lib/final.tcl)
+	$(call openroad_stage,prp_top,final,final,FINAL_SOURCE=eco2)
 
 # GDS
 # The layer map comes from the platform's KLayout technology, with LEF paths for this block.

@@ -771,3 +771,64 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 3
      -
      - ``eco-1.rst``
+   * - eco-top-9
+     - prp_top, first ECO round on route-top-5 with useful skew and the gate
+       access moves
+     - routed (0 violations, 51 minutes, 19.2 GB), final, GDS
+     - -34.0 (final extraction)
+     - -0.55
+     - 24.5 at SS
+     - 0
+     - 0 (router)
+     - 6,780
+     - ``eco-2.rst``
+   * - so-top-7
+     - prp_top, sign-off of eco-top-9 without the DRC deck, gatesim included
+     - sign-off, 22 pass, rtl, slack, clocks, electrical and levels open
+     - -34.0
+     - -0.51
+     - -6.5 (FF, func and shift)
+     - 0
+     - not run
+     - 6,780
+     - ``eco-2.rst``
+   * - so-top-7d
+     - prp_top, DRC deck alone on eco-top-9's GDS, 330 of 1,650 windows
+     - drc open, V1.S.2 (1)
+     -
+     -
+     -
+     -
+     - 1
+     -
+     - ``eco-2.rst``
+   * - eco-top-10
+     - prp_top, second ECO round on eco-top-9, 15 ps setup margin
+     - routed (0 violations, 48 minutes, 18.4 GB), final, GDS
+     - -25.2 (final extraction)
+     - -0.14
+     - 22.9 at SS
+     - 0
+     - 0 (router)
+     - 6,794
+     - ``eco-2.rst``
+   * - so-top-8
+     - prp_top, sign-off of eco-top-10 without the DRC deck, gatesim included
+     - sign-off, 22 pass, rtl, slack, clocks, electrical and levels open
+     - -25.2
+     - -0.14
+     - -1.1 (FF, func and shift)
+     - 0
+     - not run
+     - 6,794
+     - ``eco-2.rst``
+   * - so-top-8d
+     - prp_top, DRC deck alone on eco-top-10's GDS, 330 of 1,650 windows
+     - drc open, V1.S.2 (1)
+     -
+     -
+     -
+     -
+     - 1
+     -
+     - ``eco-2.rst``

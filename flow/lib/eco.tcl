@@ -1,4 +1,6 @@
-set stage_input build/$::env(BLOCK)/route.odb
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set eco_output [expr {$eco_source eq "route" ? "eco" : "eco2"}]
+set stage_input build/$::env(BLOCK)/$eco_source.odb
 source flow/lib/read.tcl
 source $platform/setRC.tcl
 source flow/$block/clock.tcl
@@ -11,12 +13,12 @@ read_sdc constraints/$block.func.sdc
 # One set of RC rules serves both corners, so the one extraction is read into each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/$eco_output.spef
 foreach each $corners {
-  read_spef -corner [string tolower $each] $build/eco.spef
+  read_spef -corner [string tolower $each] $build/$eco_output.spef
 }
 source flow/lib/report.tcl
-write_summary $build/reports/eco_before.rpt [timing_summary]
+write_summary $build/reports/${eco_output}_before.rpt [timing_summary]
 
 # NETS BEFORE THE ECO
 # A net whose pins were added, removed, resized or moved is counted as changed.
@@ -176,14 +178,24 @@ foreach part [$db_block getInsts] {
     [$part getName] $excess $count [llength $chain] $removed]
 }
 
+# USEFUL SKEW
+# The tree met the partition pins with delay buffers in front of most of the top's leaves, and the
+# setup misses left after routing run between leaves 100 ps or more apart (so-top-6). A register
+# that launches a failing path is moved onto a net ahead of its leaf, and one that captures a
+# failing path gets delay buffers of its own. Each move is held within the hold slack and the
+# setup slack of the register's other paths, less a margin, and port registers stay within a
+# window around their mean arrival. Gated registers never move past their gate.
+source flow/lib/useful_skew.tcl
+
 # CLOCK PIN SLEW
 # Sign-off allows 60 ps on a register's clock pin at the typical corner, about 65 ps at the slow
-# one. A leaf driver over that gets the kit's strongest buffer or gate, and where it has one
-# already, the slow pins get a leaf buffer of their own.
+# one. A leaf driver over 58 ps at the slow corner gets the kit's strongest buffer or gate, and
+# where it has one already, the slow pins get a leaf buffer of their own. The margin covers the
+# new routes (a pin at 68 ps at TT after eco-top-8, under 65 ps at the ECO's SS).
 set slow_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew < 65} {
+  if {$slew eq "" || $slew < 58} {
     continue
   }
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -206,13 +218,19 @@ dict for {name pins} $slow_pins {
 }
 
 # SLEW, SETUP AND HOLD
-# The scan controls are released for the slew repair, as in the routing stage.
+# The scan controls are released for the slew repair, as in the routing stage. The margins cover
+# what the new routes add: with 10 ps of slew and 5 ps of hold margin, 19 pins were over the slew
+# limit and one enable missed hold by 3.4 ps at sign-off (so-top-6).
 set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $scan_ports
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 $scan_ports
-repair_timing -setup -setup_margin 0 -max_passes 5 -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 5
+# A second round runs on the first one's routed database, whose extraction shows the clock moves
+# as they were routed. The first round's new routes took back about 35 ps of what it repaired
+# (eco-top-9), so the second repairs to a margin of 15 ps.
+set setup_margin [expr {$eco_source eq "route" ? 0 : 15}]
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
 
 # SHIFT HOLD
 # As in the tree stage, with scan_mode free so that the registers behind the gates are timed.
@@ -237,6 +255,63 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# GATE CLOCK ACCESS
+# On three ICGx8DC the router reached the CLK pin by a V1 that stands 23 nm corner to corner from
+# the cell's own V1 on that pin (V1.S.2 in so-top-6d), a rule that the technology LEF does not
+# carry. They were at the same places after a full reroute, since the access points follow the
+# cell's place on the M1 tracks. Each of these gates moves by one site or more to free sites in its
+# row, which changes that offset.
+# The moves are made in the first round only.
+set access_moves [expr {$eco_source eq "route" ? {_65784__copy2 _65737_ _65781__copy6} : {}}]
+foreach name $access_moves {
+  set gate [$db_block findInst $name]
+  if {$gate eq "NULL"} {
+    error "eco: gate $name for the access move is not in the design"
+  }
+  set box [$gate getBBox]
+  set x_start [$box xMin]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set row_box ""
+  foreach row [$db_block getRows] {
+    set candidate [$row getBBox]
+    if {[$candidate yMin] == [$box yMin] && [$candidate xMin] <= [$box xMin] && [$box xMax] <= [$candidate xMax]} {
+      set row_box $candidate
+      set site [[$row getSite] getWidth]
+    }
+  }
+  set taken {}
+  foreach inst [$db_block getInsts] {
+    set other [$inst getBBox]
+    if {$inst ne $gate && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]} {
+      lappend taken [list [$other xMin] [$other xMax]]
+    }
+  }
+  set placed 0
+  for {set step 1} {$step <= 40 && !$placed} {incr step} {
+    foreach x [list [expr {[$box xMin] + $step * $site}] [expr {[$box xMin] - $step * $site}]] {
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $x + $width && $x < [lindex $span 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $gate setLocation $x [$box yMin]
+        puts "eco: gate $name moved by [expr {($x - $x_start) / $site}] sites for its CLK access"
+        set placed 1
+        break
+      }
+    }
+  }
+  if {!$placed} {
+    error "eco: gate $name found no free sites within 40 of its place"
+  }
+}
 check_placement -verbose
 
 # ROUTING
@@ -260,7 +335,7 @@ foreach net [$db_block getNets] {
 puts "eco: $changed nets changed, every signal net routed again"
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/reports/${eco_output}_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
@@ -268,4 +343,4 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement
 
-write_db $build/eco.odb
+write_db $build/$eco_output.odb
