@@ -54,11 +54,11 @@ Gate clock access (V1.S.2)
 --------------------------
 
 ``eco-1.rst`` put the three V1.S.2 markers of so-top-6d between two gates
-stacked in adjacent rows. Read against the ICGx8DC abstract they lie inside
-the upper gate. At (423.414, 229.857) to (423.424, 229.878) um, the router's
-V1 on the M1 shape of that gate's CLK pin stands 10 nm left of and 21 nm
-below the cell's own CLK V1 (local x 2.332 to 2.350 um), so the two are
-about 23 nm apart corner to corner. The technology LEF carries no such rule,
+stacked in adjacent rows. Read against the ICGx8DC abstract, the first lies
+inside the upper gate of its pair. At (423.414, 229.857) to
+(423.424, 229.878) um, the router's V1 on the M1 shape of that gate's CLK pin
+stands 10 nm left of and 21 nm below the cell's own CLK V1 (local x 2.332 to
+2.350 um), inside the deck's 23 nm corner to corner. The technology LEF carries no such rule,
 and the access point follows the cell's place on the M1 tracks, which is why
 the markers came back after a full reroute. The ECO's first round moves the
 three gates (``_65784__copy2``, ``_65737_``, ``_65781__copy6``) by one site,
@@ -103,9 +103,10 @@ repair added 101 buffers. The router again finished clean, in 48 minutes
    clocks   port_skew/func/SS/clk 0.06605 ns, u_merge.entry_valid[1] at 0.6263, mean 0.5603; 2 of 665
    electrical  slew/func/SS: 1 pin over, wire14934/A 0.3736 ns
 
-The paths that failed in so-top-6 are met. The 13 endpoints left are new
-with the second round's routes, since the troposphere multiply-add was not
-among the misses of eco-top-9's final report. The port skew of
+Of the paths that failed in so-top-6, one down-bus endpoint is left
+(``_65804_`` to ``down_data[60]``, -10.5 ps). The other 12 endpoints are the
+troposphere multiply-add, new with the second round's routes, since it was
+not among the misses of eco-top-9's final report. The port skew of
 ``entry_valid[1]`` is not the step's work, as no failing path runs through
 that register.
 
@@ -185,7 +186,8 @@ with skew and hold met at TT and FF. The latest register is now
 and the earliest (a partition register at 513.5 ps) did not move. The
 step's port window guards port registers only, and nothing caps a capturing
 register's arrival at the flat latest. The FF hold miss is the ``eph_valid``
-input register, which sign-off of the top alone reads at -1.1 ps.
+input register, which the clock pin slew step put behind a leaf buffer of
+its own, and which sign-off of the top alone reads at -1.1 ps.
 
 What was not run
 ----------------
@@ -194,7 +196,8 @@ What was not run
   insertion and skew targets call for. Until then the gain in setup is
   bought with those two targets.
 * A third round. The port skew of ``entry_valid[1]`` needs a move of its
-  own (the register is 66 ps after the port registers' mean), and the gate
+  own (the register is 66 ps after the port registers' mean, on
+  ``clkbuf_leaf_20_top_clk_regs`` behind two balance buffers), and the gate
   left with V1.S.2 needs to be named in the first round's list.
 * ``make signoff`` in one piece. The second round adds about 50 minutes to
   the top, so from the stages' own times the whole run would now take about
