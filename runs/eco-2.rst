@@ -189,6 +189,23 @@ register's arrival at the flat latest. The FF hold miss is the ``eph_valid``
 input register, which the clock pin slew step put behind a leaf buffer of
 its own, and which sign-off of the top alone reads at -1.1 ps.
 
+Routing time
+------------
+
+The partition's routing stage ran once more on cts-part-4 at twelve threads
+on an otherwise idle machine (route-part-3), to size ``make signoff``. It took
+2,001 s and 32.9 GB, with no router violations, against 7,443 s at eight
+threads for route-part-2, which ran beside other jobs::
+
+   route-part-2   detailed route passes 30:11, 41:15, 20:15, 8:09 (min:s)
+   route-part-3   detailed route passes  8:25,  8:30,  3:10, 1:00
+
+Its first pass did about as much work (16,235 violations against 16,844) in
+1 h 27 min of CPU time against 3 h 50 min, so most of the difference was the
+load beside it. Its setup after repair on the global routes was -10.8 ps
+(-11.5 ps in route-part-2). The database was not kept, and the flow still
+runs its late stages on eight threads.
+
 What was not run
 ----------------
 
@@ -200,6 +217,6 @@ What was not run
   ``clkbuf_leaf_20_top_clk_regs`` behind two balance buffers), and the gate
   left with V1.S.2 needs to be named in the first round's list.
 * ``make signoff`` in one piece. The second round adds about 50 minutes to
-  the top, so from the stages' own times the whole run would now take about
-  seven hours at eight threads.
+  the top. With the partition's routing as fast as in route-part-3, the whole
+  run should take about five hours on an otherwise idle machine.
 * The partition was not touched in this pass.

@@ -832,3 +832,14 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 1
      -
      - ``eco-2.rst``
+   * - route-part-3
+     - prp_part, routing stage of cts-part-4 again at twelve threads, alone on
+       the machine, for its run time
+     - routed (0 violations, 33 minutes, 32.9 GB), not kept
+     - -10.8 (global routes after repair)
+     - -0.141
+     - 10.0 (global routes)
+     - 0
+     - 0 (router)
+     - not read
+     - ``eco-2.rst``
