@@ -87,6 +87,7 @@ build/prp_top/final.odb build/prp_top/final.def build/prp_top/final.v &: \
 # GDS
 # The layer map comes from the platform's KLayout technology, with LEF paths for this block.
 build/%/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ \
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
