@@ -71,6 +71,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their SE pins on scan_en and the chains are added after floorplan and placement"
 
+[[retimed]]
+registers = ["u_seq.window_next[0]", "u_seq.window_next[1]", "u_seq.window_next[2]", "u_seq.window_next[3]"]
+reason = "the low four bits of window_next only ever load ones, since the window is a multiple of PERIOD (48) less one, so synthesis ties them off"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

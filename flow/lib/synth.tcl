@@ -4,6 +4,8 @@ set block $::env(BLOCK)
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$block"}]
 set hierarchical [expr {[info exists ::env(HIER)] && $::env(HIER)}]
+set synth_args {}
+set prefix_adder kogge-stone
 source flow/$block/setup.tcl
 
 # LIBRARIES
@@ -85,17 +87,17 @@ setattr -set scan_exclude 1 t:*dff* a:src=*prp_sync2.sv* a:src=*prp_reset_sync.s
 # Plain partial products go through maccmap into a carry-save tree of full adders. The
 # Booth pass emits loose gates instead, which came out about 200 ps slower in a lane.
 if {$hierarchical} {
-  synth -top $design_top -run :fine
+  synth -top $design_top {*}$synth_args -run :fine
 } else {
-  synth -top $design_top -flatten -run :fine
+  synth -top $design_top -flatten {*}$synth_args -run :fine
 }
 
 # FINE
-# Kogge-Stone carry logic for every final adder.
+# Parallel-prefix carry logic for every final adder, of the block's choice.
 opt -fast -full
 memory_map
 opt -full
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
+techmap -map +/techmap.v -map +/choices/$prefix_adder.v
 opt -fast
 opt -purge
 
