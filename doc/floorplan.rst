@@ -24,8 +24,8 @@ taps and macros over the core. The inputs are:
      - value
      - notes
    * - synthesized cells
-     - 12,128 um2 with every flop counted as SDFHx1
-     - after the operand-select changes of place-3
+     - 11,495 um2 with every flop counted as SDFHx1
+     - Han-Carlson final adders (synth-2)
    * - growth after synthesis
      - 9%
      - port, repair, clock and hold buffers, measured on route-part-1b
@@ -36,14 +36,15 @@ taps and macros over the core. The inputs are:
      - 0.3% of the core
      - one tap every 25 um of row
 
-The core is sized for 53% after routing: (12,128 x 1.09 + 2,468) / (0.53 -
-0.003) = 29,767 um2. A growth of 6% gave 54.5% after routing (route-part-1b),
+The core is sized for 53% after routing: (11,495 x 1.09 + 2,468) / (0.53 -
+0.003) = 28,458 um2. A growth of 6% gave 54.5% after routing (route-part-1b),
 so it was raised to 9%. We keep the first estimate's aspect ratio of 129 / 88, so
 that four partitions side by side give a die about three times as wide as
 tall. With a 0.54 um inset on each side and the width rounded up to 0.432 um
 (site and M5 pitch) and the height to 1.08 um (four rows), the outline is
-143.856 x 210.600 um. Placement gives 49.8% (place-part-7), the tree with its
-hold buffers 52.2% (cts-part-4), and the routed partition 52.4% by
+140.832 x 205.200 um. Placement gives 50.2% and the tree with its hold
+buffers 52.6% (cts-part-6). With the Kogge-Stone adders of the RTL freeze the
+outline was 143.856 x 210.600 um, and the routed partition read 52.4% by
 ``check_utilization.tcl`` (route-part-2).
 
 The first estimate of 88 x 129 um assumed 26,000 cells. The netlist has 3.4
@@ -130,7 +131,7 @@ Outline
      - 12.096 um
      - ring, reset synchronizers, clock pin, ``ring_*``, ``scan_*``, ``rst_n``
    * - partitions
-     - 4 x 143.856 um
+     - 4 x 140.832 um
      - ``u_part0`` (west) to ``u_part3`` (east), all R0
    * - channels
      - 3 x 4.32 um
@@ -148,8 +149,8 @@ Outline
      - 25.38 um
      - down-bus and up-bus pipelines, pass sequencer, ephemeris loader
 
-The die is 12.096 + 4 x 143.856 + 3 x 4.32 + 50.112 = 650.592 um wide and
-8.1 + 210.6 + 25.38 = 244.08 um tall, a ratio of 2.7. The top's own logic
+The die is 12.096 + 4 x 140.832 + 3 x 4.32 + 50.112 = 638.496 um wide and
+8.1 + 205.2 + 25.38 = 238.68 um tall, a ratio of 2.7. The top's own logic
 (29,267 cells, 4,090 um2 before scan) takes about a sixth of the 31,000 um2 of
 rows outside the partitions, so the margins are set by wiring rather than by
 cell area. The channels stay at 4.32 um, well under the 12 um allowed.
@@ -247,7 +248,7 @@ west column, 47 um from the nearest bump. On the 659 x 247 um die of the first
 floorplan the bump array has five rows and reaches within 24 um of every edge. With 2.0 /
 1.0 um straps and the 5.4 um M7 pitch it reads 9.98 mV (1.43%) on VDD and
 9.26 mV (1.32%) on VSS at 369 mW, which is within the 1.9% share. The
-present 650.592 x 244.080 um die is judged by the top's sign-off run, with the
+present 638.496 x 238.680 um die is judged by the top's sign-off run, with the
 bumps as its sources.
 
 PDNSim reports a macro's voltage at a single node that joins all of its

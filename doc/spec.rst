@@ -461,6 +461,11 @@ rather than by the tree builder:
   internal latency added, is then balanced to the latest leaf with buffer
   chains.
 
+At both levels the SRAMs' clock pins are left out of the tree builder's run.
+Each is then driven by a leaf buffer of its own, fed from the input of the leaf
+nearest to it, so that the macro's long pin wire does not slow the edges at
+that leaf's registers.
+
 The test pin of every gate, copies included, is ``scan_mode``, so every gate
 is open in shift.
 

@@ -76,8 +76,31 @@ foreach item $macro_clocks {
       }
     }
   }
-  $pin connect $best
-  puts "cts: [[$pin getInst] getName]/clk on [$best getName]"
+
+  # A buffer of the leaf's own type drives the SRAM alone, from the leaf's input net. Joined to
+  # the leaf net itself, the macro's long pin wire slowed the edges at that leaf's registers to
+  # 70 ps at TT (so-part-5).
+  set driver ""
+  foreach term [$best getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    $pin connect $best
+    puts "cts: [[$pin getInst] getName]/clk on [$best getName]"
+    continue
+  }
+  regsub -all {\W+} [[$pin getInst] getName] _ base
+  set buffer [odb::dbInst_create $db_block [$driver getMaster] ${base}_clkbuf]
+  set macro_net [odb::dbNet_create $db_block ${base}_clk]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$pin getInst] getName]/clk on [$buffer getName] beside [$driver getName]"
 }
 
 # GATES AT THE LEAVES
