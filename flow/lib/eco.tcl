@@ -262,12 +262,15 @@ foreach inst $locked {
 # carry. They were at the same places after a full reroute, since the access points follow the
 # cell's place on the M1 tracks. Each of these gates moves by one site or more to free sites in its
 # row, which changes that offset.
-# The moves are made in the first round only.
+# The moves are made in the first round only. The names come from the DRC run of one layout
+# (so-top-6d), and a new netlist or placement needs its own list, so a name that is missing is
+# only reported.
 set access_moves [expr {$eco_source eq "route" ? {_65784__copy2 _65737_ _65781__copy6} : {}}]
 foreach name $access_moves {
   set gate [$db_block findInst $name]
-  if {$gate eq "NULL"} {
-    error "eco: gate $name for the access move is not in the design"
+  if {$gate eq "NULL" || ![string match ICGx8DC* [[$gate getMaster] getName]]} {
+    puts "eco: no gate copy $name for the access move"
+    continue
   }
   set box [$gate getBBox]
   set x_start [$box xMin]
