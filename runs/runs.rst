@@ -843,3 +843,66 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 0 (router)
      - not read
      - ``eco-2.rst``
+   * - rtl-top-1
+     - prp_top, top synthesis with ``-nordff``, sign-off's rtl check alone on
+       its floorplan database
+     - rtl, 4 of 6,427 registers differ (``u_seq.window_left[3:0]``)
+     -
+     -
+     -
+     -
+     -
+     - 4,996 (synthesized, partitions aside)
+     - ``synth-2.rst``
+   * - rtl-top-2
+     - prp_top, rtl-top-1 with ``window_next[3:0]`` listed as retimed
+     - rtl, every item but the pending row passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``synth-2.rst``
+   * - synth-2
+     - prp_part, Sklansky and Han-Carlson final adders against Kogge-Stone
+     - synthesis, 72,951 and 74,762 cells without buffers and ties (81,798)
+     -
+     -
+     -
+     -
+     -
+     - 11,495 (Han-Carlson, scan flops counted)
+     - ``synth-2.rst``
+   * - cts-part-5
+     - prp_part, Sklansky adders, SRAM clock leaves, four threads
+     - tree stage
+     - -40.1
+     - -4.160
+     - 3.6
+     - not read
+     - not run
+     - 12,777
+     - ``synth-2.rst``
+   * - cts-part-6
+     - prp_part, Han-Carlson adders, SRAM clock leaves, four threads
+     - tree stage, worst register clock slew 32.9 ps at TT (placement
+       parasitics)
+     - -6.4
+     - -0.017
+     - 10.0
+     - not read
+     - not run
+     - 12,531
+     - ``synth-2.rst``
+   * - cts-top-26
+     - prp_top, ``-nordff`` synthesis on cts-part-6's views, die 638.496 x
+       238.680 um, four threads (placement is place-top-12, 0.0 ps)
+     - tree stage
+     - -18.0
+     - -0.053
+     - 10.0
+     - 1,080 congested edges after placement
+     - not run
+     - 6,772
+     - ``synth-2.rst``
