@@ -70,7 +70,8 @@ foreach path_end [find_timing_paths -path_delay max -corner $corner_setup -group
 }
 
 # At the fast corner, the last cell ahead of a failing hold endpoint with 50 ps of setup slack
-# at the slow corner takes the slowest flavour.
+# at the slow corner takes the slowest flavour. Cells that have it already are passed over,
+# since the hold buffers at the end of most such paths are RVT (so-part-6 kept a 0.8 ps miss).
 set corner_hold [lindex [string tolower $corners] end]
 set hold_paths {}
 foreach path_end [find_timing_paths -path_delay min -corner $corner_hold -group_path_count 200 \
@@ -84,6 +85,9 @@ foreach cells $hold_paths {
       if {[$pin isOutputSignal]} {
         set output [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
       }
+    }
+    if {[string match *_R [[$inst getMaster] getName]]} {
+      continue
     }
     if {$output ne "" && [get_property $output slack_max] > 50} {
       dict set changes [$inst getName] R
