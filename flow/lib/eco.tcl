@@ -42,6 +42,90 @@ foreach inst [$db_block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# GATE CLOCK ACCESS
+# The CLK pin of ICGx8DC carries V1 cuts of its own. Where the router joined such a pin by a V1
+# whose corner came within 23 nm of one of them, the deck found a V1.S.2 marker, which the
+# technology LEF does not carry: every marker of so-top-6d, 7d and 8d, and no other gate, is
+# found so in the routed database. The router reaches the pin the same way after a new route,
+# since its access points follow the cell's place on the M1 tracks, so these gates are found
+# here, before the wires go, and moved later.
+proc cell_to_die {inst x y} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]] }
+    MX { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $height - $y}]] }
+    MY { return [list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $y}]] }
+    R180 { return [list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $height - $y}]] }
+  }
+  error "eco: orientation [$inst getOrient] of [$inst getName] is not handled"
+}
+
+proc pin_cuts {inst term} {
+  set cuts {}
+  foreach mpin [[$term getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne "V1"} {
+        continue
+      }
+      lassign [cell_to_die $inst [$shape xMin] [$shape yMin]] x0 y0
+      lassign [cell_to_die $inst [$shape xMax] [$shape yMax]] x1 y1
+      lappend cuts [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+    }
+  }
+  return $cuts
+}
+
+proc router_cuts {net box} {
+  set cuts {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_TECH_VIA} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    foreach shape [[$decoder getTechVia] getBoxes] {
+      if {[[$shape getTechLayer] getName] eq "V1"} {
+        lappend cuts [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+          [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+      }
+    }
+  }
+  rename $decoder ""
+  return $cuts
+}
+
+set corner_limit [expr {0.023 * [$db_block getDbUnitsPerMicron]}]
+set access_moves {}
+foreach gate [$db_block getInsts] {
+  if {![string match ICGx8DC* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set term [$gate findITerm CLK]
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set own [pin_cuts $gate $term]
+  foreach cut [router_cuts $net [$gate getBBox]] {
+    lassign $cut ax0 ay0 ax1 ay1
+    foreach other $own {
+      lassign $other bx0 by0 bx1 by1
+      set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {$dx > 0 && $dy > 0 && hypot($dx, $dy) < $corner_limit && [$gate getName] ni $access_moves} {
+        lappend access_moves [$gate getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $access_moves] gates with a V1 too near their CLK cuts: $access_moves"
+
 remove_fillers
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$db_block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -256,20 +340,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# GATE CLOCK ACCESS
-# On three ICGx8DC the router reached the CLK pin by a V1 that stands 23 nm corner to corner from
-# the cell's own V1 on that pin (V1.S.2 in so-top-6d), a rule that the technology LEF does not
-# carry. They were at the same places after a full reroute, since the access points follow the
-# cell's place on the M1 tracks. Each of these gates moves by one site or more to free sites in its
-# row, which changes that offset.
-# The moves are made in the first round only. The names come from the DRC run of one layout
-# (so-top-6d), and a new netlist or placement needs its own list, so a name that is missing is
-# only reported.
-set access_moves [expr {$eco_source eq "route" ? {_65784__copy2 _65737_ _65781__copy6} : {}}]
+# GATE CLOCK ACCESS MOVES
+# Each gate found above moves by one site or more to free sites in its row, which moves its pin
+# by half an M1 pitch against the tracks.
 foreach name $access_moves {
   set gate [$db_block findInst $name]
-  if {$gate eq "NULL" || ![string match ICGx8DC* [[$gate getMaster] getName]]} {
-    puts "eco: no gate copy $name for the access move"
+  if {$gate eq "NULL"} {
+    puts "eco: gate $name is gone before its access move"
     continue
   }
   set box [$gate getBBox]
