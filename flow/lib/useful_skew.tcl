@@ -127,6 +127,26 @@ foreach name [concat \
       -endpoint_path_count 20 -unique_paths_to_endpoint]]] {
   dict set port_registers $name 1
 }
+
+# CLOCK ENVELOPE
+# Capture delays stop at the latest arrival of the top's registers on clk before the step, and
+# launch moves at the earliest, so that the flat insertion delay and skew stay where the tree left
+# them. Without this bound the step took them from 618.1 to 678.4 ps and from 104.7 to 164.9 ps
+# at SS (so-top-8). The registers on ring_clk are left out.
+set envelope {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend envelope $arrival
+    }
+  }
+}
+set skew_earliest [tcl::mathfunc::min {*}$envelope]
+set skew_latest [tcl::mathfunc::max {*}$envelope]
+puts [format "skew: %d registers on clk from %.0f to %.0f ps before the step" \
+  [llength $envelope] $skew_earliest $skew_latest]
+
 set port_arrivals [lmap name [dict keys $port_registers] {skew_arrival [$db_block findInst $name]}]
 set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / double([llength $port_arrivals])}]
 puts [format "skew: %d port registers at %.0f ps on average" [llength $port_arrivals] $port_mean]
@@ -153,6 +173,7 @@ for {set round 0} {$round < 3} {incr round} {
     set inst [$db_block findInst $name]
     set arrival [skew_arrival $inst]
     set room [expr {min([launch_hold_slack $inst], [skew_slack $inst D slack_max]) - $skew_margin}]
+    set room [expr {min($room, $arrival - $skew_earliest)}]
     if {[dict exists $port_registers $name]} {
       set room [expr {min($room, $arrival - $port_mean + $skew_window)}]
     }
@@ -191,6 +212,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set room [expr {min([skew_slack $inst D slack_min], [skew_slack $inst out slack_max]) - $skew_margin}]
+    set room [expr {min($room, $skew_latest - [skew_arrival $inst])}]
     if {[dict exists $port_registers [$inst getName]]} {
       set room [expr {min($room, $port_mean + $skew_window - [skew_arrival $inst])}]
     }
