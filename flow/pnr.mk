@@ -33,9 +33,10 @@ build/prp_part/place.odb: $(call content,build/prp_part/floorplan.odb flow/lib/p
   flow/lib/scan_stitch.tcl flow/prp_part/clock.tcl)
 	$(call openroad_stage,prp_part,place,place)
 
-# Stages after placement run on eight threads and repair against the slow and fast corners.
-# Results repeat exactly only at the same thread count.
-LATE_THREADS ?= 8
+# Stages after placement run on twelve threads and repair against the slow and fast corners.
+# Results repeat exactly only at the same thread count. Twelve leaves room for the partition's
+# sign-off run beside the top's layout on this 15-core machine.
+LATE_THREADS ?= 12
 LATE_STAGE := THREADS=$(LATE_THREADS) CORNERS="SS FF"
 KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
