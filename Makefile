@@ -175,7 +175,7 @@ SIGNOFF_TOP_JOBS ?= 12
 .PHONY: signoff signoff-part signoff-top
 signoff:
 	@status=0; \
-	$(MAKE) -j2 signoff-part final-top || status=1; \
+	$(MAKE) -k -j2 signoff-part final-top || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k -j3 checks || status=1; \
 	for file in build/*/synth.time build/*/logs/*.time; do \

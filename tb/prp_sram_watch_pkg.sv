@@ -12,14 +12,18 @@ package prp_sram_watch_pkg;
   int reads [0:4];     // edges with ce_in high and we_in low
 
   // DOMAIN OF A MACRO
+  // The lowest partition named in the path wins. Icarus 13 crashed on a return from inside
+  // the loops, so the result is kept in a variable.
   function automatic logic [2:0] access_domain(string path);
     string name;
-    for (int p = 0; p < 4; p++) begin
+    logic [2:0] domain;
+    domain = TOP;
+    for (int p = 3; p >= 0; p--) begin
       name = $sformatf("u_part%0d", p);
       for (int i = 0; i + name.len() <= path.len(); i++)
-        if (path.substr(i, i + name.len() - 1) == name) return 3'(p);
+        if (path.substr(i, i + name.len() - 1) == name) domain = 3'(p);
     end
-    return TOP;
+    return domain;
   endfunction
 
   function automatic void count_access(logic [2:0] index, bit write);
