@@ -906,3 +906,36 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      - 6,772
      - ``synth-2.rst``
+   * - ms-1
+     - both, ``make signoff`` on d15f33d from a clean clone, eight threads
+     - partition routed, ECO, GDS and sign-off (52 minutes to its views);
+       top routed, stopped in its ECO (an access-move gate with no free
+       site)
+     - 0.0 (partition final), -54.5 (top tree stage)
+     - -0.256 (partition tree stage)
+     - 9.2 (partition final, SS)
+     - 0
+     - 0 (router, both)
+     - 13,092 (partition)
+     - ``signoff-3.rst``
+   * - so-part-6
+     - prp_part, sign-off of ms-1's partition, beside the top's layout
+     - sign-off FAIL on one hold endpoint, size and clocks open
+     - +5.6
+     - 0
+     - -0.8 (FF, an SRAM input)
+     - 0
+     - 0 (router)
+     - 13,092
+     - ``signoff-3.rst``
+   * - eco-part-6
+     - prp_part, ECO threshold swaps on ms-1's routed partition with the
+       hold swap passing over RVT cells
+     - ECO (31 RVT and 92 SLVT swaps), not signed off
+     - +5.6 (ECO extraction)
+     - 0
+     - -0.0 (FF, ECO extraction; -3.8 before)
+     -
+     -
+     -
+     - ``signoff-3.rst``

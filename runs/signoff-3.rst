@@ -1,0 +1,114 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` had never run in one piece. ms-1 ran it on commit d15f33d
+from a fresh clone, with an empty ``HOME``, a new build folder and nothing else
+heavy on the machine, at the eight threads that were then the default for
+the stages after placement.
+
+The first attempt stopped at its first step, because the rule for the KLayout
+technology file did not create the block's folder::
+
+   FileNotFoundError: [Errno 2] No such file or directory: 'build/prp_part/klayout.lyt'
+
+The rule now makes the folder, and ms-1 is the run after that fix.
+
+ms-1
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - prp_part (s)
+     - prp_top (s)
+   * - synthesis
+     - 37
+     - 16
+   * - floorplan
+     - 65
+     - 121
+   * - placement
+     - 438
+     - 266
+   * - clock tree
+     - 35
+     - 100
+   * - tree repair
+     - 450
+     - 226
+   * - routing
+     - 2,279 (31.3 GB)
+     - 2,641 (17.4 GB)
+   * - ECO
+     - 104 and 3 (threshold swaps)
+     - stopped after 160
+   * - final views and GDS
+     - 78, 13 and 3 x 40 (abstracts)
+     -
+   * - sign-off
+     - 2,203 (10.9 GB), beside the top's layout
+     -
+
+The partition took 52 minutes from the clone to its views. The top's ECO then
+stopped::
+
+   Error: eco.tcl, 314 eco: gate _65784__copy2 found no free sites within 40 of its place
+
+The gates moved for CLK pin access were a fixed list taken from the DRC run of
+route-top-5 (so-top-6d), and on ms-1's placement one of them had no free site
+nearby. That placement needed no move at all: the ECO now finds the gates from
+the routed wires (``eco-3.rst``), and on ms-1's routed top it finds none. ms-1
+was stopped there. The checks that ran without the top's layout gave:
+
+* ``check-utilization``: 52.34% PASS.
+* ``check-reset-x``: Icarus 13 stopped with a segmentation fault before its
+  first output. The cause is in the SRAM models (below).
+* ``check-flat`` and ``check-ir``: could not run without the top's sign-off.
+
+so-part-6
+---------
+
+The partition's sign-off run, beside the top's layout, read FAIL on one hold
+endpoint and OPEN on its size and clock pin slew::
+
+   FAIL  slack   hold/func/FF: -0.000822 ns, clock_wdata[3]$_DFF_P_/QN to
+                 u_sram_clock.u_macro/wd_in[3]; 1 of 21166 endpoints
+   OPEN  size    81798 cells (at most 78000)
+   OPEN  clocks  slew/func/TT: 71.261 ps (at most 60), u_correct.valid_4$_DFF_P_/CLK; 2 of 10351
+
+eco-part-5 had passed hold by 0.1 ps on the same kind of path, so this is the
+same partition landing a little differently. The path ends on 5 BUFx2 hold
+buffers that are RVT already, and the ECO's hold swap took the last cell of
+such a path even when it had nothing slower to give. It now passes those cells
+over. eco-part-6 ran the new swap on ms-1's routed partition: 31 RVT swaps
+against 1, and FF hold at the ECO's own extraction -3.8 ps before and -0.0 ps
+after, with setup at +5.6 ps. Sign-off was not run on it.
+
+The SRAM clock pin on that path is on a leaf with 21 registers and arrives
+35 ps after the leaf buffer's output, which is the late SRAM clock that the
+new SRAM clock leaves remove (``synth-2.rst``).
+
+Reset X check
+-------------
+
+The SRAM models count accesses through a package of the bench. Its
+access-domain function returned from inside two loops, and Icarus 13 jumped to
+a null address on that return (``vthread_run`` from ``of_FORK``, seen in gdb
+on a bench of one SRAM model). The function now keeps its result in a
+variable. With that, the check reaches a verdict for the first time::
+
+   reset_x: cycle 9 at 101000 ps, unknown: res_last res_rate_valid
+   reset_x: FAIL 400 of 400 cycles with an unknown control output
+
+``res_last`` and ``res_rate_valid`` come from the merge's two result entries,
+which hold payload without a reset, like ``res_data``, and the check counts
+them as control outputs. The miss is listed in ``signoff/pending``. The check's
+bad case still fails with exit 1.
+
+Not done
+--------
+
+The top's ECO rounds, final views and sign-off, and the project checks on
+both levels, were not reached in ms-1. make's wall time for the whole target
+is therefore still an estimate.
