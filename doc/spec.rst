@@ -518,7 +518,11 @@ is moved onto the net ahead of its leaf buffer, and one that captures a
 failing path gets a BUFx4 of its own in front of its clock pin. Each move
 stays within the hold and setup slack of the register's other paths, no
 register moves past its clock gate, and port registers stay within 40 ps of
-their mean arrival. The step and its results are in ``runs/eco-2.rst``.
+their mean arrival. No register is delayed past the latest arrival of the
+top's registers on ``clk`` before the step, or moved ahead of the earliest,
+because without that bound the step raised the flat figures to 678.4 ps and
+164.9 ps (so-top-8). The step and its results are in ``runs/eco-2.rst`` and
+``runs/eco-3.rst``.
 
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the
@@ -538,7 +542,8 @@ Sizing
 The first synthesis of the partition, by module with no optimization across
 modules, gave 100,331 cells at LANES = 3 and 89,277 at LANES = 2, against an
 estimate of 26,000. The flat netlists have 80,723 and 71,355 cells without
-buffers and ties. LANES = 2 is the nearer, and meets the throughput goal
+buffers and ties. With the Han-Carlson final adders that the partition now
+takes, the flat netlist at LANES = 2 has 74,762 (synth-2). LANES = 2 is the nearer, and meets the throughput goal
 (768 cycles x 2 lanes = 1,536). The estimate is missed mainly by the arithmetic
 (each lane about 10,300 cells, the squarer 12,700, the correction unit 8,900)
 and by the rate history (20,500 cells, of which 4,096 are flops), and not by
