@@ -3,8 +3,6 @@ source flow/lib/read.tcl
 source $platform/setRC.tcl
 source flow/$block/clock.tcl
 set db_block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/$block.func.sdc
 
 # The partition's detailed route grew past 30 GB when its changed nets were routed again
 # (eco-part-4), so its ECO changes threshold flavours only. The three flavours of a cell share
@@ -17,6 +15,13 @@ write_spef $build/eco.spef
 foreach each $corners {
   read_spef -corner [string tolower $each] $build/eco.spef
 }
+
+# The SDC takes the register nearest the mean clock arrival as the ports' reference, so it is read
+# once the parasitics are in, as sign-off reads it. Read before them, the choice followed the
+# database without wires, and ms-2's final timing took another register than its ECO had and
+# read an output path at -12.1 ps that the ECO never saw.
+set ::clock_tree_built 1
+read_sdc constraints/$block.func.sdc
 source flow/lib/report.tcl
 write_summary $build/reports/eco_before.rpt [timing_summary]
 

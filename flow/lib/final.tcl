@@ -51,12 +51,13 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 
 # EXTRACTED TIMING
-set ::clock_tree_built 1
-read_sdc constraints/$block.func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final_[string tolower $corner].spef
 read_spef $build/final_[string tolower $corner].spef
+# The SDC follows the parasitics, as in the ECO stage, for its port reference.
+set ::clock_tree_built 1
+read_sdc constraints/$block.func.sdc
 source flow/lib/report.tcl
 set lines [timing_summary]
 lassign [clock_arrivals] low high
