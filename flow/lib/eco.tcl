@@ -6,17 +6,19 @@ source $platform/setRC.tcl
 source flow/$block/clock.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set db_block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/$block.func.sdc
 
 # EXTRACTED PARASITICS
-# One set of RC rules serves both corners, so the one extraction is read into each.
+# One set of RC rules serves both corners, so the one extraction is read into each. The SDC
+# follows, because it takes the register nearest the mean clock arrival as the ports' reference,
+# as sign-off does with its parasitics in.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$eco_output.spef
 foreach each $corners {
   read_spef -corner [string tolower $each] $build/$eco_output.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/$block.func.sdc
 source flow/lib/report.tcl
 write_summary $build/reports/${eco_output}_before.rpt [timing_summary]
 
@@ -302,9 +304,11 @@ dict for {name pins} $slow_pins {
 }
 
 # SLEW, SETUP AND HOLD
+# The SDC is read again, so that the port reference follows the clock moves above.
 # The scan controls are released for the slew repair, as in the routing stage. The margins cover
 # what the new routes add: with 10 ps of slew and 5 ps of hold margin, 19 pins were over the slew
 # limit and one enable missed hold by 3.4 ps at sign-off (so-top-6).
+read_sdc constraints/$block.func.sdc
 set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $scan_ports
 repair_design -slew_margin 20
