@@ -50,12 +50,14 @@ write_summary $build/reports/global_route.rpt [timing_summary]
 # the down-bus inputs (-121 to -286 ps in a trial on cts-part-1).
 global_route -start_incremental
 # The scan controls are released for this repair only, since under case analysis the slew on
-# the scan-enable tree goes unseen (65 pins over the limit in route-part-1b).
+# the scan-enable tree goes unseen (65 pins over the limit in route-part-1b). Slew is repaired to
+# a 20% margin, because a scan-enable net came out 11% over the limit once routed (so-part-7).
+# Setup repair stopped at -19.4 ps after five passes and reached 0.0 ps with ten (grt-part-1).
 set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $scan_ports
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 $scan_ports
-repair_timing -setup -setup_margin 5 -max_passes 5 -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -max_passes 10 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
 detailed_placement
 if {[file exists flow/$block/channels.tcl] && [route_through_channels {SIGNAL CLOCK}] > 0} {
