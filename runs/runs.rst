@@ -939,3 +939,47 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-3.rst``
+   * - ms-2
+     - both, ``make signoff`` on 1dd06fc from a clean clone, twelve threads
+     - partition routed, ECO, GDS and sign-off (44 minutes to its views); top
+       routed (2,079 s), then stopped
+     - 0.0 and -12.1 (partition final, own SDC order), -18.0 (top tree stage)
+     -
+     - 6.1 (partition final, SS)
+     - 0
+     - 0 (router, both)
+     - 12,478 (partition)
+     - ``signoff-3.rst``
+   * - so-part-7
+     - prp_part, sign-off of ms-2's partition
+     - sign-off FAIL on setup (1 endpoint), one output, scan-enable slew and
+       the recorded figures; size, clocks and hold pass
+     - -2.4
+     - -0.002
+     - +0.5 (FF)
+     - 0
+     - 0 (router)
+     - 12,478
+     - ``signoff-3.rst``
+   * - eco-part-7
+     - prp_part, ECO threshold swaps on ms-2's routed partition with the SDC
+       read after the parasitics
+     - ECO (232 SLVT and 3 RVT swaps), not signed off
+     - -2.4 (ECO extraction; -6.3 before)
+     - -0.002
+     - +0.5 (FF, ECO extraction)
+     -
+     -
+     -
+     - ``signoff-3.rst``
+   * - grt-part-1
+     - prp_part, routing stage to global routes on ms-2's tree, ten setup
+       passes and 20% slew margin (a); the same with pin swaps (b)
+     - global route with repair, 0 overflow
+     - 0.0 (a), -18.1 (b); -19.4 in ms-2
+     - 0 (a), -0.866 (b)
+     - 7.4 (a), 7.7 (b)
+     - 0
+     - not run
+     -
+     - ``signoff-3.rst``

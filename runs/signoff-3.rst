@@ -106,9 +106,80 @@ which hold payload without a reset, like ``res_data``, and the check counts
 them as control outputs. The miss is listed in ``signoff/pending``. The check's
 bad case still fails with exit 1.
 
+ms-2
+----
+
+ms-2 ran ``make signoff`` on commit 1dd06fc from a fresh clone, with the new
+synthesis (Han-Carlson adders in the partition, register names at the top),
+the SRAM clock leaves, the access test and the skew bound, at twelve threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - prp_part (s)
+     - prp_top (s)
+   * - floorplan
+     - 68
+     - 122
+   * - placement
+     - 436
+     - 201
+   * - clock tree
+     - 35
+     - 93
+   * - tree repair
+     - 562
+     - 241
+   * - routing
+     - 1,477 (31.0 GB)
+     - 2,079 (17.7 GB)
+   * - ECO
+     - 93 and 3
+     - stopped at its start
+   * - final views
+     - 71 and 3 x 38 (abstracts)
+     -
+   * - sign-off
+     - 2,331 (12.1 GB), beside the top's layout
+     -
+
+The partition reached its views 44 minutes after the clone. ms-2 was stopped
+after the top's routing stage, because a make signoff run could not finish
+within the session, and the machine was needed for the fixes below.
+
+so-part-7, the partition's sign-off in ms-2, passes size (74,762 cells) and
+clocks, where so-part-6 had failed both, and hold. It fails on::
+
+   FAIL  slack       setup/func/SS: -0.002366 ns, g_lane[0].u_lane.acc[33] to
+                     low_upper[18]; 1 of 21165 endpoints
+                     output_setup/func/SS: -0.001118 ns, down_atm_credit; 1 of 51
+   FAIL  electrical  slew/func/FF: 29 pins over; worst u_correct.carrier_extra_1[12]/SE 0.3562 ns
+   FAIL  record      cell_area_um2: 12478, recorded as 13099 (and four more figures)
+
+The slew misses are the SE pins of 73 registers on one scan-enable net,
+driven by a BUFx24 across the correction unit. The record misses are the
+smaller outline against ``runs/signoff.csv``.
+
+Three fixes followed, each judged on ms-2's own databases:
+
+* The ECO's threshold swaps read the SDC before the parasitics, so its port
+  reference register could differ from sign-off's. ms-2's final report read
+  ``down_atm_credit`` at -12.1 ps while its ECO saw -6.3 ps worst. With the
+  SDC read after the parasitics, the ECO on ms-2's routed partition gives
+  -2.4 ps after its swaps, the figure that sign-off then read, and hold
+  +0.5 ps at FF (eco-part-7).
+* Setup repair on global routes stopped at -19.4 ps after five passes. With
+  ten passes and slew repaired to a 20% margin, it reaches 0.0 ps with hold at
+  7.4 ps (grt-part-1, against -18.1 ps when pin swaps are also allowed).
+* The top's ECO reads its SDC after the parasitics too, and again before its
+  repairs.
+
 Not done
 --------
 
 The top's ECO rounds, final views and sign-off, and the project checks on
-both levels, were not reached in ms-1. make's wall time for the whole target
-is therefore still an estimate.
+both levels, were not reached in ms-1 or ms-2. make's wall time for the
+whole target is therefore still an estimate: the partition takes 44 minutes
+to its views at twelve threads, and the top's stages up to routing took
+45 minutes after that.
