@@ -983,3 +983,37 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      -
      - ``signoff-3.rst``
+   * - route-part-4
+     - prp_part, the committed routing, ECO and final stages on ms-2's clock
+       tree, twelve threads
+     - routed (1,541 s, 30.5 GB), ECO (15 SLVT and 6 RVT swaps), GDS
+     - +6.5 (final, SS)
+     - 0
+     - 21.8 (final, SS)
+     - 0
+     - 0 (router)
+     - 12,485
+     - ``signoff-3.rst``
+   * - so-part-8
+     - prp_part, sign-off of route-part-4 with ``--record``
+     - sign-off FAIL on scan-enable slew at FF only (14 pins, 0.330 ns); 25
+       checks pass, setup and hold among them
+     - +6.5
+     - 0
+     - +2.8
+     - 0
+     - 0 (router)
+     - 12,485
+     - ``signoff-3.rst``
+   * - eco-top-11
+     - prp_top, the committed ECO, first round, on ms-2's routed top, eight
+       threads
+     - ECO and final timing (2,087 s, 17.7 GB), 0 access moves, 7 launch
+       moves and 165 capture buffers
+     - -86.4 (-122.8 before)
+     - -6.775
+     - 27.2 (final, SS)
+     - 0
+     - 0 (router)
+     - not read
+     - ``signoff-3.rst``

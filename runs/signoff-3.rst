@@ -175,11 +175,46 @@ Three fixes followed, each judged on ms-2's own databases:
 * The top's ECO reads its SDC after the parasitics too, and again before its
   repairs.
 
+Partition with the fixes
+------------------------
+
+route-part-4 ran the committed routing, ECO and final stages on ms-2's clock
+tree, which the committed flow builds unchanged, and so-part-8 signed it off
+with ``--record``, which wrote ``runs/signoff.csv`` for the new outline::
+
+   PASS  slack       36 of 36 items passed
+   FAIL  electrical  slew/func/FF: 14 pins over; worst u_correct.carrier_operand[13]$_DFF_P_/SE
+                     0.33 ns (at most 0.32)
+   SIGNOFF FAIL prp_part (not signed off): 25 passed; failed: electrical
+
+Setup is +6.5 ps and hold +2.8 ps. The scan-enable net is now within the
+limit at SS and TT, and 3% over at FF on 14 of its pins. It is listed in
+``signoff/pending``. A wider slew margin, or a fan-out limit on the
+scan-enable tree, is the next step. The run was not made by ``make``, and the
+partition's views for the top still come from ms-2.
+
+Top ECO with the new netlist
+----------------------------
+
+eco-top-11 ran the committed ECO stage's first round on ms-2's routed top.
+The access test found no gate to move. The useful skew step read 6,266
+registers on ``clk`` from 575 to 713 ps and made 7 launch moves and 165
+capture buffers. The stage took 35 minutes and 17.7 GB, and the router
+finished with no violations.
+Final timing at SS reads -86.4 ps (TNS -6.8 ns) against -122.8 ps before the
+round, with hold at +27.2 ps. The worst paths run from
+``u_traj.request_epoch[10]`` through an equality compare to the enables of
+five ICGx8DC copies in the east column (clock gating checks), and then from
+``u_merge.turn[0]`` to the result entries (-76.9 ps). The first round on the
+netlist before this session gave -34.0 ps (eco-top-9). Whether the new
+synthesis, the smaller die or the new tree is behind the difference was not
+traced. The second round and the top's sign-off were not run.
+
 Not done
 --------
 
-The top's ECO rounds, final views and sign-off, and the project checks on
-both levels, were not reached in ms-1 or ms-2. make's wall time for the
+The top's second ECO round, final views and sign-off, and the project checks
+on both levels, were not reached in ms-1 or ms-2. make's wall time for the
 whole target is therefore still an estimate: the partition takes 44 minutes
 to its views at twelve threads, and the top's stages up to routing took
 45 minutes after that.
