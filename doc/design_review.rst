@@ -245,8 +245,9 @@ must show the fix.
        capturing registers with no cap on their arrival, and eco-top-10
        reads 678.4 ps. The step is now bounded by the top's latest register
        before it, and the partition's own mean latency fell from 327 to
-       295 ps at SS with the SRAM clock leaves (so-part-7); neither is timed
-       flat yet. The miss stays in ``signoff/pending``.
+       295 ps at SS with its smaller outline and SRAM clock leaves
+       (so-part-7). Neither is timed flat yet. The miss stays in
+       ``signoff/pending``.
      - ``make check-flat``, latency
    * - 28
      - The partition's view gives 162 to 263 ps inside the partition, 101 ps
@@ -260,8 +261,9 @@ must show the fix.
        case 27, 104.7 ps once the partition pins were balanced (eco-top-8),
        and 164.9 ps after the ECO's useful skew (eco-top-10), which is now
        bounded by the top's earliest and latest register before the step.
-       With the SRAM clock leaves the partition's own spread on placement
-       parasitics fell from 86 to 59 ps at SS (cts-part-6 against ms-1).
+       With its smaller outline and SRAM clock leaves the partition's own
+       spread on placement parasitics fell from 86 to 59 ps at SS (cts-part-6
+       against ms-1).
      - ``make check-flat``, skew
    * - 29
      - Every leaf balanced near 626 ps leaves no room for the 550 ps output
