@@ -1017,3 +1017,15 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 0 (router)
      - not read
      - ``signoff-3.rst``
+   * - route-part-5 and so-part-9e
+     - prp_part, route-part-4 with a 30% slew margin on global routes; the
+       electrical check alone
+     - routed, ECO, GDS; electrical open, 20 scan-enable pins at FF, worst
+       0.3317 ns (not kept)
+     - +6.1 (final, SS)
+     - 0
+     - 21.5 (final, SS)
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-3.rst``

@@ -189,8 +189,12 @@ with ``--record``, which wrote ``runs/signoff.csv`` for the new outline::
 
 Setup is +6.5 ps and hold +2.8 ps. The scan-enable net is now within the
 limit at SS and TT, and 3% over at FF on 14 of its pins. It is listed in
-``signoff/pending``. A wider slew margin, or a fan-out limit on the
-scan-enable tree, is the next step. The run was not made by ``make``, and the
+``signoff/pending``. route-part-5 tried a 30% slew margin on the same tree
+and read 20 pins at up to 0.3317 ns at FF (so-part-9e, the electrical check
+alone), so the margin stays at 20%. Global routing showed no slew violation
+in either run, so the net's slew grows only with the detailed routes, and the
+next step is a fan-out limit on the scan-enable tree or a repair after
+detailed routing. The run was not made by ``make``, and the
 partition's views for the top still come from ms-2.
 
 Top ECO with the new netlist
