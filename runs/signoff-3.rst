@@ -146,7 +146,7 @@ the SRAM clock leaves, the access test and the skew bound, at twelve threads.
 
 The partition reached its views 44 minutes after the clone. ms-2 was stopped
 after the top's routing stage, because a make signoff run could not finish
-within the session, and the machine was needed for the fixes below.
+in the time left, and the machine was needed for the fixes below.
 
 so-part-7, the partition's sign-off in ms-2, passes size (74,762 cells) and
 clocks, where so-part-6 had failed both, and hold. It fails on::
@@ -210,7 +210,7 @@ round, with hold at +27.2 ps. The worst paths run from
 ``u_traj.request_epoch[10]`` through an equality compare to the enables of
 five ICGx8DC copies in the east column (clock gating checks), and then from
 ``u_merge.turn[0]`` to the result entries (-76.9 ps). The first round on the
-netlist before this session gave -34.0 ps (eco-top-9). Whether the new
+earlier netlist gave -34.0 ps (eco-top-9). Whether the new
 synthesis, the smaller die or the new tree is behind the difference was not
 traced. The second round and the top's sign-off were not run.
 
