@@ -212,7 +212,8 @@ module prp_merge (
   // Two entries drive the port through a mux on the read pointer. res_ready
   // arrives 550 ps into the cycle, so it reaches only the pointer and the two
   // valid bits, and a result is sent whenever the entry at the write pointer
-  // is empty.
+  // is empty. The two flag bits are reset with the valid bits, so that
+  // res_last and res_rate_valid are known from reset on.
   logic [1:0]        entry_valid;
   logic [1:0][127:0] entry_data;
   logic [1:0][5:0]   entry_chan;
@@ -234,15 +235,19 @@ module prp_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      entry_write <= 1'b0;
-      entry_read  <= 1'b0;
-      up_credit   <= '0;
+      entry_valid      <= '0;
+      entry_rate_valid <= '0;
+      entry_last       <= '0;
+      entry_write      <= 1'b0;
+      entry_read       <= 1'b0;
+      up_credit        <= '0;
     end else begin
       up_credit <= take;
       for (int k = 0; k < 2; k++) begin
         if (send && entry_write == 1'(k)) begin
-          entry_valid[k] <= 1'b1;
+          entry_valid[k]      <= 1'b1;
+          entry_rate_valid[k] <= skid_rate_valid[turn][read_entry[turn]];
+          entry_last[k]       <= head_last && (remaining_after == 4'd0);
         end else if (port_take && entry_read == 1'(k)) begin
           entry_valid[k] <= 1'b0;
         end
@@ -262,8 +267,6 @@ module prp_merge (
         entry_data[k]       <= skid_data[turn][read_entry[turn]];
         entry_chan[k]       <= {turn, skid_chan[turn][read_entry[turn]]};
         entry_elem[k]       <= skid_elem[turn][read_entry[turn]];
-        entry_rate_valid[k] <= skid_rate_valid[turn][read_entry[turn]];
-        entry_last[k]       <= head_last && (remaining_after == 4'd0);
       end
     end
   end

@@ -1029,3 +1029,14 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 0 (router)
      -
      - ``signoff-3.rst``
+   * - rx-2
+     - both, synthesized netlists, merge flags reset
+     - ``check-reset-x`` (Icarus, 39 s): PASS, no control output unknown in
+       400 cycles after reset
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-4.rst``
