@@ -459,7 +459,8 @@ rather than by the tree builder:
   among its group and drives it directly.
 * Every leaf, and each partition's clock pin with the partition's mean
   internal latency added, is then balanced to the latest leaf with buffer
-  chains.
+  chains. The internal latency is taken from the partition's own final
+  timing, with a BUFx4 on its clock port.
 
 At both levels the SRAMs' clock pins are left out of the tree builder's run.
 Each is then driven by a leaf buffer of its own, fed from the input of the leaf
@@ -510,7 +511,10 @@ partition's own timing with a BUFx4 on that port gives 302 to 387 ps. The ECO
 stage now balances the partition pins against that figure and takes buffers
 out of the chains in front of the partition gates, which brought the flat
 figure to 618.1 ps with 104.7 ps of skew at SS (eco-top-8), still over the
-600 ps target.
+600 ps target. The tree stage now takes the same figure (328 ps against the
+view's 193 ps in ms-3), so that the partitions are balanced before routing.
+On ms-3's placed top, repair on global routes then ended at -77.3 ps instead
+of -212.0 ps (grt-top-5 against route-top-6).
 
 The top's leaves stand up to about 100 ps apart after that balance, and the
 ECO stage uses the spread for setup. A register that launches a failing path

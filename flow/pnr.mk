@@ -132,7 +132,7 @@ route-top: build/prp_top/route.odb
 final-top: build/prp_top/final.odb build/prp_top/final.gds
 
 build/prp_top/clock_tree.odb: $(call content,build/prp_top/place.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl \
-  flow/prp_top/clock_root.tcl flow/prp_top/clock_leaves.tcl)
+  flow/prp_top/clock_root.tcl flow/prp_top/clock_leaves.tcl build/prp_part/reports/final_ss.rpt)
 	$(call openroad_stage,prp_top,cts,cts,$(LATE_STAGE))
 
 build/prp_top/cts.odb: $(call content,build/prp_top/clock_tree.odb flow/lib/cts_repair.tcl)

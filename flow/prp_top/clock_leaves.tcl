@@ -142,11 +142,17 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# The partition's view gives its internal latency as the minimum and maximum clock tree path.
-set view [open build/prp_part/prp_part_[string tolower [lindex $corners 0]].lib]
-set paths [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view]]
-close $view
-set internal [mean [list [lindex $paths 1] [lindex $paths 3]]]
+# The partition's internal latency comes from its own final timing, with a BUFx4 on its clock
+# port much like the top's drive, as in the ECO. Its view is written without that driver and
+# gives 135 ps less (193 against 328 ps at SS in ms-3). The tree then put the partitions'
+# registers 129 to 154 ps after the top's (eco-top-12), and repair on global routes ended at
+# -212.0 ps (route-top-6), against -77.3 ps with this figure (grt-top-5).
+set report [open build/prp_part/reports/final_[string tolower [lindex $corners 0]].rpt]
+set text [read $report]
+close $report
+regexp {clock_latency_min_ps\s+([0-9.]+)} $text -> part_low
+regexp {clock_latency_max_ps\s+([0-9.]+)} $text -> part_high
+set internal [mean [list $part_low $part_high]]
 proc all_leaves {} {
   global db_block internal
   set leaves [clock_leaves [[$db_block findBTerm clk] getNet]]
