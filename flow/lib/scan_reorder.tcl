@@ -19,7 +19,9 @@ proc reorder_sorted {items} {
 }
 
 # The load pin that leads from a chain's last flop to its scan_out port, through the output gate
-# and any buffers that repair added.
+# and any buffers that repair added for this link alone. A buffer that also drives functional
+# loads stays with its flop, and the link is taken below it: moved with the chain end, such a
+# buffer took the ring handshake's synchronizer from ring_req to a ring frame flop (ms-3).
 proc reorder_tail_pin {block port_name} {
   set net [[$block findBTerm $port_name] getNet]
   set load "NULL"
@@ -39,6 +41,9 @@ proc reorder_tail_pin {block port_name} {
       if {$load eq "NULL"} {
         error "scan_reorder: $port_name has no output gate"
       }
+      return $load
+    }
+    if {$load ne "NULL" && [llength [$net getITerms]] > 2} {
       return $load
     }
     if {[string match AND* $master]} {
