@@ -51,7 +51,7 @@ build/prp_part/clock_tree.odb: $(call content,build/prp_part/place.odb flow/lib/
 build/prp_part/cts.odb: $(call content,build/prp_part/clock_tree.odb flow/lib/cts_repair.tcl)
 	$(call openroad_stage,prp_part,cts_repair,cts_repair,$(LATE_STAGE))
 
-build/prp_part/route.odb: $(call content,build/prp_part/cts.odb flow/lib/route.tcl)
+build/prp_part/route.odb: $(call content,build/prp_part/cts.odb flow/lib/route.tcl flow/lib/scan_enable_split.tcl)
 	$(call openroad_stage,prp_part,route,route,$(LATE_STAGE))
 
 # The top's ECO stage repairs what the extracted parasitics of the routed database still show,
@@ -138,7 +138,8 @@ build/prp_top/clock_tree.odb: $(call content,build/prp_top/place.odb flow/lib/ct
 build/prp_top/cts.odb: $(call content,build/prp_top/clock_tree.odb flow/lib/cts_repair.tcl)
 	$(call openroad_stage,prp_top,cts_repair,cts_repair,$(LATE_STAGE))
 
-build/prp_top/route.odb: $(call content,build/prp_top/cts.odb flow/lib/route.tcl)
+build/prp_top/route.odb: $(call content,build/prp_top/cts.odb flow/lib/route.tcl \
+  flow/lib/scan_enable_split.tcl)
 	$(call openroad_stage,prp_top,route,route,$(LATE_STAGE))
 
 build/prp_top/final.gds: $(call content,build/prp_top/final.def build/prp_part/final.gds) build/prp_top/klayout.lyt

@@ -15,6 +15,9 @@ set top_layer [[[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxR
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+source flow/lib/scan_enable_split.tcl
+detailed_placement
+
 # CHANNEL DETOURS
 # Buffers that repair adds are legal only after detailed placement, so the tree stage can miss a
 # net that one of them leaves across a partition. One such net kept global routing from
