@@ -246,5 +246,9 @@ Flow use
   free, repair sees the scan enable nets (about 10,600 SE pins on
   ``scan_en`` in a partition) and the shift hold paths, which case analysis
   would hide from it. Sign-off always reads the SDCs with the case analysis.
+  Repair on estimated wires still left one scan-enable net of 72 pins 3%
+  over the slew limit once routed, so the routing stage first splits every
+  net of more than 36 SE pins into groups of nearby pins, each behind a
+  BUFx4 of its own.
 * Before scan stitching the partition's ``scan_out`` ports are tied low and
   its ``scan_in`` ports drive nothing. The early check allows both.
