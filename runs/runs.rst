@@ -1040,3 +1040,89 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-4.rst``
+   * - se-part-1
+     - prp_part, scan-enable split on ms-2's clock tree, placement only
+     - 175 nets split behind 354 BUFx4, legal, at most 1.5 um of
+       displacement, 0.0% more wire length; not routed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-4.rst``
+   * - ms-3
+     - both, ``make signoff`` on e1f5fcc from a clean clone, twelve threads
+     - every stage, both sign-off runs and every project check, 11,635 s
+       (exit status 2)
+     - +6.5 (partition final), -78.7 (top final)
+     -
+     - 21.8 and 27.3 (finals, SS)
+     - 0
+     - 0 (router, both)
+     - 12,485 (partition), 6,855 (top)
+     - ``signoff-4.rst``
+   * - so-part-10
+     - prp_part, sign-off in ms-3
+     - SIGNOFF OPEN, electrical alone (14 SE pins at 0.330 ns at FF)
+     - +6.5
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 12,485
+     - ``signoff-4.rst``
+   * - route-top-6
+     - prp_top, routing stage in ms-3 (tree stage cts-top-27)
+     - routed, 1,881 s, 17.5 GB
+     - -17.0 (tree), -160.7 and -212.0 (global routes, before and after
+       repair)
+     - -8.593
+     - 3.9 (global routes)
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-4.rst``
+   * - eco-top-12 and eco-top-13
+     - prp_top, the two ECO rounds in ms-3
+     - partition pins 112 to 141 ps earlier, 2 registers launching earlier
+       and 142 capturing later, then 1 and 5; 1,535 s and 1,573 s, 18.8 GB
+     - -196.5, -122.5 (before each round), -78.7 (final)
+     -
+     - 27.3 (final, SS)
+     - 0
+     - 0 (router)
+     - 6,855
+     - ``signoff-4.rst``
+   * - so-top-9
+     - prp_top, sign-off in ms-3
+     - SIGNOFF FAIL: slack, electrical, levels, gatesim, equiv, rtl,
+       crossings, power, ir, rebuilt, record
+     - -78.7
+     - -0.999
+     - -3.4 (FF)
+     - 0
+     - 0 (deck on 308 of 1,536 windows)
+     - 6,855
+     - ``signoff-4.rst``
+   * - grt-top-5
+     - prp_top, tree stage with the partition's final-timing latency, to
+       global route, on ms-3's placement, four threads
+     - repaired on global routes
+     - -66.5 (tree), -126.2 and -77.3 (global routes)
+     -
+     - 5.3 (global routes)
+     - 0
+     -
+     -
+     - ``signoff-4.rst``
+   * - grt-top-6
+     - prp_top, grt-top-5 with clock wires estimated on M5 (not kept)
+     - repaired on global routes
+     - -147.6 (tree), -181.6 and -130.3 (global routes)
+     -
+     - -6.1 (global routes)
+     - 0
+     -
+     -
+     - ``signoff-4.rst``
