@@ -251,5 +251,14 @@ stage, and the partitions' and sequencer's timing, and found no functional
 fault. It noted that the down bus unit bench always enables partition 0 and
 never checks ``pending`` while words are in flight, and that words now move
 from later-clocked to earlier-clocked stages, which costs each hop its clock
-skew on setup. Neither was changed here. The layout has not been rebuilt with
-the new bus.
+skew on setup. Neither was changed here.
+
+grt-top-7 ran the top from synthesis to global route on the new bus, with
+the other flow changes of this record, at four threads. Placement alone
+missed by 272.7 ps (-25.0 ps on ms-3's netlist), on paths from
+``u_merge.entry_read`` to the ``res_data`` outputs, so the merge no longer
+sat by its pins on the east edge. The tree then found gate copies at 853 ps
+before the balance and lifted every leaf to them (655 ps in grt-top-5), and
+global route read -352.8 ps before repair. The bus change was taken back out
+of the RTL. It needs a placement that holds the merge by its result pins,
+judged at placement before it comes back.
