@@ -229,28 +229,28 @@ Other top items
 Down bus
 --------
 
-The bus has one register stage per partition. Stage p sat beside partition p
-and words moved east, so the load mux, whose sources are the atmosphere
+The bus has one register stage per partition. Stage p sits beside partition p
+and words move east, so the load mux, whose sources are the atmosphere
 evaluator in the east column and the sequencer and ephemeris loader in the
 north strip, reached stage 0 beside ``u_part0`` in one cycle. In ms-3's
 layout the bus registers sat at x = 314 um on average, the sequencer at
 390 um, the ephemeris loader at 561 um and the atmosphere evaluator at
-553 um. Stage s now serves partition 3 - s, so the bus is loaded beside
-``u_part3`` and a word moves west one partition a cycle, with each
-partition's field 5 enables and history clear picked up in the new order
-(design review case 33).
+553 um. In the trial version, stage s served partition 3 - s, so the bus
+was loaded beside ``u_part3`` and a word moved west one partition a cycle,
+with each partition's field 5 enables and history clear picked up in the new
+order.
 
-A word now reaches partition p 4 - p cycles after it is taken, against
-p + 1 before. The unit benches of the down bus and of the sequencer model
-that latency and were changed with it; with the old model the down bus bench
+A word then reached partition p 4 - p cycles after it was taken, against
+p + 1. The unit benches of the down bus and of the sequencer model that
+latency and were changed with it; with the old model the down bus bench
 failed on the new order (seven clock-on errors, seed 1), and both pass with
-the new one. The top bench passes all 16 runs (pass cycles 768, LANES 2). A
+the new one. The top bench passed all 16 runs (pass cycles 768, LANES 2). A
 separate reading of the change worked the stage masks, a field 5 word with
 distinct enables and clear bits for partitions 0 and 2, ``pending`` for each
 stage, and the partitions' and sequencer's timing, and found no functional
 fault. It noted that the down bus unit bench always enables partition 0 and
-never checks ``pending`` while words are in flight, and that words now move
-from later-clocked to earlier-clocked stages, which costs each hop its clock
+never checks ``pending`` while words are in flight, and that words would
+move from later-clocked to earlier-clocked stages, which costs each hop its clock
 skew on setup. Neither was changed here.
 
 grt-top-7 ran the top from synthesis to global route on the new bus, with
