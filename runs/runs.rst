@@ -1126,3 +1126,15 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-4.rst``
+   * - grt-top-7
+     - prp_top, a down bus loaded beside ``u_part3`` (taken back out), from
+       synthesis on ms-3's partition, four threads
+     - placed, tree, stopped in global route repair
+     - -272.7 (placement), -151.5 (tree), -352.8 (global routes before
+       repair)
+     -
+     - -177.8 (global routes)
+     -
+     -
+     -
+     - ``signoff-4.rst``
