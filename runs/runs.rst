@@ -1138,3 +1138,29 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-4.rst``
+   * - route-top-7, eco-top-14 and eco-top-15
+     - prp_top, top2: the tree latency, chain tail and scan-enable split
+       changes from synthesis on ms-3's partition, eight threads, scratch
+       script
+     - routed (2,320 s), two ECO rounds (2,051 s and 1,704 s, the second run
+       again after the access move fix), GDS
+     - -145.7 and -131.8 (global routes), -115.8, -130.6 (before each
+       round), -82.0 (final)
+     -
+     - 27.8 (final, SS)
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-4.rst``
+   * - so-top-10
+     - prp_top, sign-off on top2 without DRC, LVS, bench, coverage and
+       mutants; ``check-ir`` with so-part-10
+     - crossings, equiv, gatesim, rtl, power, ir pass; slack open; clocks
+       fail (port skew 65.9 ps); combined IR 2.512% PASS
+     - -82.0
+     - -2.378
+     - +1.2 (FF)
+     - 0
+     - not run
+     -
+     - ``signoff-4.rst``
