@@ -86,7 +86,7 @@ Setup +6.5 ps at SS, hold +2.8 ps at FF, 74,762 cells against the bar of
 78,000, clock pin slew 51.4 ps at TT, IR drop 0.43% of 0.5%, 41.5 mW,
 mutants 90% and 100% in control logic, DRC and LVS clean.
 
-A timer session on so-part-8's database and FF extraction shows where the
+A timing run on so-part-8's database and FF extraction shows where the
 slew comes from. The net has one BUFx24 driver and 72 SE pins in an area of
 about 18 x 11 um, 70 to 87 fF of pin capacitance and 11.5 fF of wire::
 
@@ -191,8 +191,8 @@ which serves ``u_part0`` at the west end::
 
 One cycle crosses about 550 um here. Neither the ECO nor the tree can mend
 it, and the fix is a register stage at the source end of the bus or a bus
-that starts at ``u_part3``. That is an RTL change with its own review, and it
-was not made in this session.
+that starts at ``u_part3``. That is an RTL change with its own review. The
+trial of the second kind is described under Down bus below.
 
 Chain tail fault
 ----------------
