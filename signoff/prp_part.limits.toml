@@ -36,3 +36,7 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x64 = 4.0
 fakeram7_128x64 = 4.0
+
+[[goal]]
+figure = "die_area_um2"               # outline at 53% utilization, 140.832 x 205.200 um at RTL freeze
+max = 28900

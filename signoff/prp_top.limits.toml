@@ -73,3 +73,7 @@ fakeram7_256x32 = 4.0
 figure = "pass_lane_cycles"           # a channel every 96/LANES cycles per partition, 512 cycles a pass at LANES = 3
 value = "bench_pass_cycles * bench_lanes"
 max = 1536
+
+[[goal]]
+figure = "die_area_um2"               # four partitions at 53% in a row, channels of at most 12 um, 638.496 x 238.680 um at RTL freeze
+max = 152400
