@@ -295,3 +295,16 @@ must show the fix.
      - low
      - The rate is 0.49 ps/um, from the tree stage's estimate (cts-top-25).
      - the specification's budget table
+   * - 33
+     - The down bus was loaded beside ``u_part0`` at the west end, from the
+       atmosphere evaluator in the east column and the sequencer and
+       ephemeris loader in the north strip, so a word crossed about 550 um
+       in one cycle. The 37 setup misses of so-top-9 (-78.7 ps at SS) all
+       end on that first stage.
+     - high
+     - Stage s now serves partition 3 - s. The bus is loaded beside
+       ``u_part3``, next to its sources, and a word moves west, one
+       partition a cycle. Field 5 picks up each partition's enables and
+       history clear in the new order.
+     - ``tests/unit/top`` (down bus, with its delivery latency now 4 - p
+       cycles), the top bench, the next sign-off slack

@@ -416,7 +416,8 @@ Top units
      - two ``fakeram7_256x32`` and one multiply-add each
    * - down bus
      - ``prp_down.sv``
-     - arbitration between pass words and writes, one register stage per partition
+     - arbitration between pass words and writes, one register stage per
+       partition, loaded beside ``u_part3`` so that a word moves west
    * - merge
      - ``prp_merge.sv``
      - skids, fixed order, credits

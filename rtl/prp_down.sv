@@ -122,8 +122,8 @@ module prp_down
       load_addr = {7'd0, hdr_field};
       load_data = hdr_data;
       if (hdr_field == 3'd5) begin
-        load_data[47:32] = hdr_enable[15:0];
-        load_data[50]    = hdr_data[51];
+        load_data[47:32] = hdr_enable[63:48];
+        load_data[50]    = hdr_data[54];
       end
     end else if (take_atm) begin
       load_mask = 4'b0001 << atm_part;
@@ -139,10 +139,12 @@ module prp_down
   end
 
   // BUS STAGES
-  // Stage p sits beside partition p and feeds it straight from its
-  // registers. A field 5 word picks up the next partition's enables and its
-  // history clear (bit 51 + p) as it moves east, so both travel with the
-  // word.
+  // Stage s sits beside partition 3 - s and feeds it straight from its
+  // registers, so that the bus is loaded at its east end, beside the
+  // atmosphere evaluator and the ephemeris loader, and a word moves west. A
+  // load at the west end crossed the die in one cycle (-78.7 ps in so-top-9).
+  // A field 5 word picks up the next partition's enables and its history
+  // clear (bit 51 + p) as it moves, so both travel with the word.
   logic [3:0]  stage_valid;
   logic [3:0]  stage_mask  [PARTS];
   logic [2:0]  stage_op    [PARTS];
@@ -155,8 +157,8 @@ module prp_down
   logic [2:0]  field_five;
 
   always_comb begin
-    for (int part = 0; part < PARTS; part++)
-      move_on[part] = stage_valid[part] && (stage_mask[part] >> (part + 1)) != '0;
+    for (int stage = 0; stage < PARTS; stage++)
+      move_on[stage] = stage_valid[stage] && (stage_mask[stage] & ((4'b0001 << (PARTS - 1 - stage)) - 4'b0001)) != '0;
     for (int part = 0; part < PARTS - 1; part++)
       field_five[part] = stage_op[part] == OP_PASS && stage_addr[part][2:0] == 3'd5;
   end
@@ -177,7 +179,7 @@ module prp_down
       stage_op[0]    <= load_op;
       stage_addr[0]  <= load_addr;
       stage_data[0]  <= load_data;
-      later_enable_0 <= hdr_enable[63:16];
+      later_enable_0 <= hdr_enable[47:0];
     end
     for (int part = 1; part < PARTS; part++) begin
       if (move_on[part-1]) begin
@@ -188,32 +190,32 @@ module prp_down
       end
     end
     if (move_on[0]) begin
-      later_enable_1 <= later_enable_0[47:16];
+      later_enable_1 <= later_enable_0[31:0];
       if (field_five[0]) begin
-        stage_data[1][47:32] <= later_enable_0[15:0];
-        stage_data[1][50]    <= stage_data[0][52];
+        stage_data[1][47:32] <= later_enable_0[47:32];
+        stage_data[1][50]    <= stage_data[0][53];
       end
     end
     if (move_on[1]) begin
-      later_enable_2 <= later_enable_1[31:16];
+      later_enable_2 <= later_enable_1[15:0];
       if (field_five[1]) begin
-        stage_data[2][47:32] <= later_enable_1[15:0];
-        stage_data[2][50]    <= stage_data[1][53];
+        stage_data[2][47:32] <= later_enable_1[31:16];
+        stage_data[2][50]    <= stage_data[1][52];
       end
     end
     if (move_on[2] && field_five[2]) begin
       stage_data[3][47:32] <= later_enable_2;
-      stage_data[3][50]    <= stage_data[2][54];
+      stage_data[3][50]    <= stage_data[2][51];
     end
   end
 
   // PARTITION OUTPUTS
   always_comb begin
     for (int part = 0; part < PARTS; part++) begin
-      down_valid[part]           = stage_valid[part] && stage_mask[part][part];
-      down_op[3*part +: 3]       = stage_op[part];
-      down_addr[10*part +: 10]   = stage_addr[part];
-      down_data[64*part +: 64]   = stage_data[part];
+      down_valid[part]           = stage_valid[PARTS-1-part] && stage_mask[PARTS-1-part][part];
+      down_op[3*part +: 3]       = stage_op[PARTS-1-part];
+      down_addr[10*part +: 10]   = stage_addr[PARTS-1-part];
+      down_data[64*part +: 64]   = stage_data[PARTS-1-part];
     end
   end
 
@@ -223,7 +225,7 @@ module prp_down
       pending[part] = hdr_valid && pass_targets[part]
                       || atm_valid && atm_part == 2'(part)
                       || wr_valid && wr_part == 2'(part);
-      for (int stage = 0; stage <= part; stage++) begin
+      for (int stage = 0; stage <= PARTS - 1 - part; stage++) begin
         if (stage_valid[stage] && stage_mask[stage][part])
           pending[part] = 1'b1;
       end

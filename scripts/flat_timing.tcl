@@ -21,6 +21,13 @@ proc input_file {name} {
   return $path
 }
 
+proc input_file_path {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    abort "$path is missing or empty"
+  }
+  return $path
+}
+
 proc limit {name default} {
   set value [setting $name $default]
   if {![string is double -strict $value]} {
@@ -60,6 +67,36 @@ set latency_limit [limit FLAT_LATENCY_PS 600]
 set skew_limit [limit FLAT_SKEW_PS 100]
 set unannotated_limit [limit FLAT_UNANNOTATED_MAX 10]
 
+# CLOCK GATE TIMING ARCS
+# OpenSTA drops the ICG's CLK to GCLK fall arc whose condition is (ENA) + (!ENA * SE) once SE is
+# held at 1, so in shift mode every gated register was left without a clock. The sequential
+# Liberty is read from a copy without that condition, in every mode, and each copy must lose it
+# on the ten ICG cells. FLAT_SEQ_LIBERTY names a folder of other copies instead.
+proc gate_arc_copy {source copy} {
+  set input [open "|zcat -f $source"]
+  set output [open $copy w]
+  set gclk 0
+  set arc 0
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*pin \(} $line]} {
+      set gclk [regexp {pin \(GCLK\)} $line]
+    } elseif {[regexp {^\s*timing \(\)} $line]} {
+      set arc 1
+    } elseif {[regexp {^\s*internal_power \(\)} $line]} {
+      set arc 0
+    }
+    if {$gclk && $arc && [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+      incr dropped
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $dropped
+}
+
 # LIBERTY
 # The partition is linked from its netlist, never from its timing model.
 if {![info exists ::env(FLOW_HOME)]} {
@@ -73,8 +110,21 @@ foreach vt {RVT LVT SLVT} {
     if {[llength $found] != 1} {
       abort "expected one Liberty file for $pattern, found [llength $found]"
     }
-    if {[catch {read_liberty [lindex $found 0]} message]} {
-      abort "read_liberty [lindex $found 0]: $message"
+    set file [lindex $found 0]
+    if {$group eq "SEQ"} {
+      set name asap7sc7p5t_SEQ_${vt}_${corner}.lib
+      if {[info exists ::env(FLAT_SEQ_LIBERTY)]} {
+        set file [input_file_path $::env(FLAT_SEQ_LIBERTY)/$name]
+      } else {
+        set file $out/$name
+        set dropped [gate_arc_copy [lindex $found 0] $file]
+        if {$dropped != 10} {
+          abort "$file: the gate condition was found on $dropped ICG arcs, expected 10"
+        }
+      }
+    }
+    if {[catch {read_liberty $file} message]} {
+      abort "read_liberty $file: $message"
     }
   }
 }

@@ -15,6 +15,7 @@ cases=$root/tests/cases/flat
 sta=${STA:-sta}
 mkdir -p "$work"
 cd "$root"
+[[ -n ${FLOW_HOME:-} ]] || { echo "bad cases: FLOW_HOME is not set" >&2; exit 2; }
 for file in "$top_netlist" "$part_netlist" "$top_spef" "$part_spef"; do
   [[ -s $file ]] || { echo "bad cases: $file is missing or empty" >&2; exit 2; }
 done
@@ -51,6 +52,17 @@ expect partition_not_linked 2 "ERROR cells without a Liberty view or netlist: pr
 # The top's SPEF read under each partition path leaves the partition nets unannotated.
 expect part_spef_wrong_path 2 "ERROR [0-9]+ drivers lack parasitics" \
   FLAT_PART_SPEF="$top_spef"
+
+# The kit's own sequential Liberty keeps the gate condition on the ICG arcs, so shift mode leaves
+# every gated register without a clock.
+mkdir -p "$work/seq_kept"
+for vt in RVT LVT SLVT; do
+  zcat -f "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib* \
+    > "$work/seq_kept/asap7sc7p5t_SEQ_${vt}_SS.lib"
+done
+expect gate_condition_kept 1 "unclocked +[1-9][0-9.]* pins .*FAIL
+^flat_timing: FAIL" \
+  FLAT_MODE=shift FLAT_SDC=constraints/prp_top.shift.sdc FLAT_SEQ_LIBERTY="$work/seq_kept"
 
 limits=$(grep -v '^#' "$cases/tight_limits.env")
 expect tight_limits_and_uncertainty 1 "setup .* FAIL

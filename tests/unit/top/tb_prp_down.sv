@@ -127,9 +127,9 @@ module tb_prp_down;
   end
 
   // PARTITION MODELS
-  // Stage p is p + 1 registers from the source, so a word arrives at
-  // partition p p + 1 cycles after it was taken, and the clock-on flag at
-  // that time must have been high.
+  // Stage s is s + 1 registers from the source and serves partition 3 - s,
+  // so a word arrives at partition p 4 - p cycles after it was taken, and
+  // the clock-on flag at that time must have been high.
   always @(posedge clk) begin
     for (int index = 7; index > 0; index--)
       on_history[index] <= on_history[index-1];
@@ -156,7 +156,7 @@ module tb_prp_down;
           end else begin
             void'(expected[part].pop_front());
           end
-          if (!on_history[part][part]) begin
+          if (!on_history[3-part][part]) begin
             $display("ERROR word reached partition %0d whose clock was off when it was sent", part);
             errors++;
           end

@@ -127,7 +127,8 @@ module tb_prp_seq;
           $display("ERROR pass written into busy bank %0d of partition %0d", next_bank[part], part);
           errors++;
         end
-        bank_left[part][next_bank[part]] = window_now + compute_time + part + 4;
+        // The down bus delivers to partition p 4 - p cycles after the take.
+        bank_left[part][next_bank[part]] = window_now + compute_time + (3 - part) + 4;
         next_bank[part] = 1 - next_bank[part];
       end
     end
