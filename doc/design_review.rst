@@ -8,7 +8,11 @@ clock tree runs. The clock plan that case 20 changed was then read again
 against the requirements in the same way, which gave cases 21 to 26. The
 clock trunk that replaced the tree builder's top tree was read once more, with
 only the requirements and the clocking section of the specification, which
-gave cases 27 to 32. Every case below held for the plan as first written, and
+gave cases 27 to 32. Cases 33 and 34 came from sign-off runs. Their fixes,
+the down bus reversal and the stream port reset, were read against the
+requirements and the changed specification, with short simulations of the bus
+alone and a synthesis of two synchronizers, which gave cases 35 and 36. Case 37
+came from writing the down bus testbench. Every case below held for the plan as first written, and
 the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
@@ -307,4 +311,35 @@ must show the fix.
        partition a cycle. Field 5 picks up each partition's enables and
        history clear in the new order.
      - ``tests/unit/top`` (down bus, with its delivery latency now 4 - p
-       cycles), the top bench, the next sign-off slack
+       cycles, pass words to every partition and ``pending`` checked in
+       every cycle), the top bench, the next sign-off slack
+   * - 34
+     - ``res_valid`` was gated by ``core_rst_n`` from the synchronizer in the
+       west column, about 600 um from its pin, and missed its output budget
+       by 16.2 ps (so-top-10).
+     - medium
+     - A second synchronizer of ``rst_n`` gates ``veh_ready``, ``eph_ready``
+       and ``res_valid`` and is placed beside the result pins with the
+       merge's result registers.
+     - the top bench's reset runs, the next sign-off slack
+   * - 35
+     - The two synchronizers have the same clock and input, and synthesis
+       merged the stream ports' copy into the core's, which put the ports
+       back on ``core_rst_n``.
+     - medium
+     - Synthesis keeps the reset synchronizers' flops.
+     - both synchronizers in the top's netlist, the next sign-off slack
+   * - 36
+     - The two copies of the core reset can be released one cycle apart, and
+       no simulation releases them apart.
+     - low
+     - None in the RTL. Either order holds the ports, since
+       ``top_clock_on`` stays low for 7 cycles after the core reset ends and
+       the merge's entries are cleared in reset.
+     - not covered by a test
+   * - 37
+     - The specification did not define ``pending`` and ``busy`` of the down
+       bus or its delivery latency.
+     - low
+     - Both are defined under the down bus in the specification.
+     - ``tests/unit/top`` (down bus)

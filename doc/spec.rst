@@ -260,6 +260,16 @@ the down bus moves it into bit 50 of that partition's word. The write buffer has
 the top holds one credit for each. The top sends a pass's ATMOS words in slot
 order, one for each enabled local channel, after its PASS words.
 
+The down bus is loaded beside ``u_part3``, next to the loader, the sequencer and
+the atmosphere evaluator, and words move west through one register stage per
+partition. A word taken at a clock edge reaches partition p 4 - p cycles later,
+never stalls, and arrives in the order taken. A PASS word with no enabled
+channel in a partition is not delivered there. ``pending[p]`` is high while a
+word for partition p is offered at the bus inputs, or taken and not yet
+delivered, up to and including the cycle in which it is presented to p. The
+sequencer keeps that partition's gate open while it is high. ``busy`` is high
+while any stage holds a word.
+
 Up bus and merge
 ~~~~~~~~~~~~~~~~
 
@@ -531,7 +541,12 @@ because without that bound the step raised the flat figures to 678.4 ps and
 
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the
-synchronizers every register has a synchronous reset. Each domain's reset is
+synchronizers every register has a synchronous reset. ``rst_n`` has a second
+synchronizer beside the stream ports in the east column, which takes
+``veh_ready``, ``eph_ready`` and ``res_valid`` low as soon as ``rst_n`` is
+asserted. The two copies of the core reset can be released one cycle apart.
+Either order is safe, because ``top_clock_on`` stays low for 7 cycles after the
+core reset ends and the merge's result entries are cleared in reset. Each domain's reset is
 also synchronized into the other domain, and the handshake registers at both
 ends clear while either domain is in reset.
 

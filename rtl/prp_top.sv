@@ -36,6 +36,7 @@ module prp_top (
 
   // RESETS
   logic core_rst_n;
+  logic port_rst_n;                           // stream ports, east column
   logic ring_sync_rst_n;
   logic [3:0] part_rst_n;                     // registered copy for each partition
 
@@ -43,6 +44,16 @@ module prp_top (
     .clk   (clk),
     .arst_n(rst_n),
     .rst_n (core_rst_n)
+  );
+
+  // The stream ports take the reset from a synchronizer of their own beside
+  // them, since core_rst_n from the west column reached res_valid 16.2 ps
+  // late (so-top-10). It may release one cycle apart from core_rst_n, while
+  // the merge's entries and the top's clock-on flag are still low.
+  prp_reset_sync u_port_reset (
+    .clk   (clk),
+    .arst_n(rst_n),
+    .rst_n (port_rst_n)
   );
 
   prp_reset_sync u_ring_reset (
@@ -292,13 +303,13 @@ module prp_top (
   );
 
   // STREAM READIES
-  // Each ready also needs the top clock on and the core out of reset; the
-  // reset term acts at once because the synchronizer asserts asynchronously.
+  // Each ready also needs the top clock on and the core out of reset. The
+  // reset term acts at once, because the synchronizer asserts asynchronously.
   logic res_valid_raw;
 
-  assign veh_ready = veh_accept_ready && top_clock_on && core_rst_n;
-  assign eph_ready = eph_accept_ready && top_clock_on && core_rst_n;
-  assign res_valid = res_valid_raw && core_rst_n;
+  assign veh_ready = veh_accept_ready && top_clock_on && port_rst_n;
+  assign eph_ready = eph_accept_ready && top_clock_on && port_rst_n;
+  assign res_valid = res_valid_raw && port_rst_n;
 
   // TRAJECTORY INTERPOLATOR
   prp_traj u_traj (

@@ -83,6 +83,10 @@ foreach module $blackboxes {
 # design, so they are found by their source file.
 setattr -set scan_exclude 1 t:*dff* a:src=*prp_sync2.sv* a:src=*prp_reset_sync.sv* %u %i
 
+# The reset synchronizers share their clock and input, so opt_merge would fold the stream ports'
+# copy into the core's and gate the ports from the west column again.
+setattr -set keep 1 t:*dff* a:src=*prp_reset_sync.sv* %i
+
 # COARSE
 # Plain partial products go through maccmap into a carry-save tree of full adders. The
 # Booth pass emits loose gates instead, which came out about 200 ps slower in a lane.

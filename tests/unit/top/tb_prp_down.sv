@@ -47,6 +47,8 @@ module tb_prp_down;
   int    atm_held [4];
   int    errors;
   int    delivered;
+  int    untargeted;                          // pass words for no partition
+  int    field_five_words [4];
   logic [3:0] on_history [8];
 
   // SOURCES
@@ -56,11 +58,27 @@ module tb_prp_down;
   int atm_words;
   int wr_words;
 
+  // Pass targets are drawn over all four partitions, with words for no
+  // partition, for one and for partitions 1 to 3 only mixed in.
   task automatic next_pass_word();
-    hdr_field  = 3'($urandom_range(5));
-    hdr_data   = {$urandom, $urandom};
-    hdr_enable = {$urandom, $urandom} & {{16{1'($urandom_range(1))}}, {16{1'($urandom_range(1))}},
-                                         {16{1'($urandom_range(1))}}, {16{1'b1}}};
+    logic [3:0] targets;
+
+    case ($urandom_range(7))
+      0:       targets = 4'b0000;
+      1:       targets = 4'b0001 << $urandom_range(3);
+      2:       targets = 4'($urandom) & 4'b1110;
+      default: targets = 4'($urandom);
+    endcase
+    hdr_field = $urandom_range(2) == 0 ? 3'd5 : 3'($urandom_range(4));
+    hdr_data  = {$urandom, $urandom};
+    for (int part = 0; part < 4; part++) begin
+      if (!targets[part])
+        hdr_enable[16*part +: 16] = '0;
+      else if ($urandom_range(3) == 0)
+        hdr_enable[16*part +: 16] = 16'd1 << $urandom_range(15);
+      else
+        hdr_enable[16*part +: 16] = 16'($urandom_range(1, 65535));
+    end
   endtask
 
   task automatic next_atm_word();
@@ -81,6 +99,8 @@ module tb_prp_down;
   always @(posedge clk) begin
     if (rst_n) begin
       if (hdr_valid && hdr_ready) begin
+        if (hdr_enable == '0)
+          untargeted++;
         for (int part = 0; part < 4; part++) begin
           if (hdr_enable[16*part +: 16] != '0) begin
             word_t word;
@@ -154,6 +174,8 @@ module tb_prp_down;
             errors++;
             void'(expected[part].pop_front());
           end else begin
+            if (got.op == 3'd5 && got.addr == 10'd5)
+              field_five_words[part]++;
             void'(expected[part].pop_front());
           end
           if (!on_history[3-part][part]) begin
@@ -164,6 +186,64 @@ module tb_prp_down;
         end
       end
     end
+  end
+
+  // PENDING AND BUSY
+  // pending[p] must be high exactly while a word for p is offered at an input
+  // or has been taken and not yet clocked into p, which happens 4 - p edges
+  // after the transfer. busy must be high while such a word is on the bus and
+  // low from the fifth edge after the last transfer.
+  int cycle;
+  int due [4];
+  int last_take;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic [3:0] offered;
+      logic [3:0] want_pending;
+      logic       on_bus;
+
+      on_bus = 1'b0;
+      for (int part = 0; part < 4; part++) begin
+        offered[part] = hdr_valid && hdr_enable[16*part +: 16] != '0
+                        || atm_valid && atm_part == 2'(part)
+                        || wr_valid && wr_part == 2'(part);
+        want_pending[part] = offered[part] || due[part] >= cycle;
+        if (due[part] >= cycle)
+          on_bus = 1'b1;
+      end
+      if (pending !== want_pending) begin
+        $display("ERROR cycle %0d pending %b, expected %b (offered %b)", cycle, pending,
+                 want_pending, offered);
+        errors++;
+      end
+      if (on_bus && busy !== 1'b1) begin
+        $display("ERROR cycle %0d busy low with words on the bus", cycle);
+        errors++;
+      end
+      if (busy !== 1'b0 && cycle - last_take > 4) begin
+        $display("ERROR cycle %0d busy %b, %0d cycles after the last transfer", cycle, busy,
+                 cycle - last_take);
+        errors++;
+      end
+
+      // transfers at this edge
+      if (hdr_valid && hdr_ready) begin
+        for (int part = 0; part < 4; part++)
+          if (hdr_enable[16*part +: 16] != '0)
+            due[part] = cycle + 4 - part;
+        last_take = cycle;
+      end
+      if (atm_valid && atm_ready) begin
+        due[atm_part] = cycle + 4 - int'(atm_part);
+        last_take = cycle;
+      end
+      if (wr_valid && wr_ready) begin
+        due[wr_part] = cycle + 4 - int'(wr_part);
+        last_take = cycle;
+      end
+    end
+    cycle++;
   end
 
   // Credits come back after a random time, at most one of each kind a cycle,
@@ -209,6 +289,15 @@ module tb_prp_down;
       wr_words++;
       wr_valid = 1'b0;
     end
+
+    // Payloads change every cycle while their valid is low, so that a field
+    // read after its transfer shows up as a wrong word.
+    if (!hdr_valid)
+      next_pass_word();
+    if (!atm_valid)
+      next_atm_word();
+    if (!wr_valid)
+      next_wr_word();
   end
 
   logic sources_on;
@@ -237,6 +326,9 @@ module tb_prp_down;
     pass_words      = 0;
     atm_words       = 0;
     wr_words        = 0;
+    untargeted      = 0;
+    cycle           = 0;
+    last_take       = -100;
     rst_n           = 1'b0;
     sources_on      = 1'b1;
     hdr_valid       = 1'b0;
@@ -246,8 +338,10 @@ module tb_prp_down;
     down_wr_credit  = '0;
     down_atm_credit = '0;
     for (int part = 0; part < 4; part++) begin
-      wr_held[part]  = 0;
-      atm_held[part] = 0;
+      wr_held[part]          = 0;
+      atm_held[part]         = 0;
+      field_five_words[part] = 0;
+      due[part]              = -100;
     end
     for (int index = 0; index < 8; index++)
       on_history[index] = '0;
@@ -277,9 +371,17 @@ module tb_prp_down;
       $display("ERROR bus busy %b pending %b when empty", busy, pending);
       errors++;
     end
-    if (errors == 0 && pass_words > 100 && atm_words > 300 && wr_words > 300)
-      $display("PASS tb_prp_down: %0d pass, %0d atmosphere, %0d write words, %0d deliveries",
-               pass_words, atm_words, wr_words, delivered);
+    for (int part = 0; part < 4; part++) begin
+      if (field_five_words[part] < 10) begin
+        $display("ERROR only %0d field 5 words reached partition %0d", field_five_words[part], part);
+        errors++;
+      end
+    end
+    $display("field 5 words at partitions 0 to 3: %0d %0d %0d %0d", field_five_words[0],
+             field_five_words[1], field_five_words[2], field_five_words[3]);
+    if (errors == 0 && pass_words > 100 && atm_words > 300 && wr_words > 300 && untargeted > 0)
+      $display("PASS tb_prp_down: %0d pass (%0d for no partition), %0d atmosphere, %0d write words, %0d deliveries",
+               pass_words, untargeted, atm_words, wr_words, delivered);
     else
       $display("FAIL tb_prp_down: %0d errors, %0d pass, %0d atmosphere, %0d write words",
                errors, pass_words, atm_words, wr_words);
