@@ -124,7 +124,7 @@ build/prp_top/floorplan.odb: $(call content,build/prp_top/synth.v constraints/pr
 	$(call openroad_stage,prp_top,floorplan,floorplan)
 
 build/prp_top/place.odb: $(call content,build/prp_top/floorplan.odb flow/lib/place.tcl \
-  flow/lib/scan_stitch.tcl flow/prp_top/clock.tcl)
+  flow/lib/scan_stitch.tcl flow/prp_top/clock.tcl flow/prp_top/place.tcl)
 	$(call openroad_stage,prp_top,place,place)
 
 cts-top: build/prp_top/cts.odb

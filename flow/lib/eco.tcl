@@ -294,8 +294,32 @@ dict for {name pins} $slow_pins {
   } elseif {[string match ICG* $master] && $master ne "ICGx8DC_ASAP7_75t_L"} {
     replace_cell $name ICGx8DC_ASAP7_75t_L
   } elseif {[string match BUF* $master]} {
-    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins -buffer_name slew
-    puts "eco: [llength $pins] clock pins of $name moved behind a leaf buffer for their slew"
+    # The slow pins go to a copy of the leaf beside them, driven from the leaf's own input, so
+    # that they stay at the leaf's level. A buffer behind the leaf put two stream port registers
+    # 66 ps after the port registers' mean (so-top-10).
+    set leaf [$db_block findInst $name]
+    set index 1
+    while {[$db_block findInst ${name}_copy$index] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $db_block [$leaf getMaster] ${name}_copy$index]
+    set copy_net [odb::dbNet_create $db_block ${name}_copy${index}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: [llength $pins] clock pins of $name moved to a copy of it for their slew"
     continue
   } else {
     continue

@@ -14,7 +14,16 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # GLOBAL PLACEMENT
+# A level's own script can hold cells in place for global placement (held_cells). They are
+# released for repair and legalization.
+set held_cells {}
+if {[file exists flow/$block/place.tcl]} {
+  source flow/$block/place.tcl
+}
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 # The chains are stitched by location once the cells have their global positions, so that the

@@ -151,11 +151,45 @@ set port_arrivals [lmap name [dict keys $port_registers] {skew_arrival [$db_bloc
 set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / double([llength $port_arrivals])}]
 puts [format "skew: %d port registers at %.0f ps on average" [llength $port_arrivals] $port_mean]
 
-# Three rounds, since a failing endpoint shows only its worst path, and the next one launches
-# from another register once that one has moved. A register moves once.
 set moved 0
 set delayed 0
 set launched {}
+
+# PORT REGISTER WINDOW
+# A port register later than the window moves onto the first net ahead of its leaf that brings it
+# inside, as far as its hold and setup slack allow. Two stream input registers in the sequencer,
+# on a branch that the tree balanced later than the east column's, were 66 ps after the port
+# registers' mean (so-top-10).
+foreach name [dict keys $port_registers] {
+  set inst [$db_block findInst $name]
+  set arrival [skew_arrival $inst]
+  set excess [expr {$arrival - $port_mean - $skew_window}]
+  if {$excess <= 0} {
+    continue
+  }
+  set room [expr {min([launch_hold_slack $inst], [skew_slack $inst D slack_max]) - $skew_margin}]
+  set room [expr {min($room, $arrival - $skew_earliest)}]
+  foreach candidate [skew_upstream $inst] {
+    lassign $candidate net source_arrival
+    set gain [expr {$arrival - $source_arrival - 5}]
+    if {$gain > $room} {
+      break
+    }
+    if {$gain >= $excess} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      dict set launched $name 1
+      incr moved
+      puts [format "skew: port register %s moves %.0f ps earlier onto %s (%.0f ps after the mean)" \
+        $name $gain [$net getName] [expr {$arrival - $port_mean}]]
+      break
+    }
+  }
+}
+
+# Three rounds, since a failing endpoint shows only its worst path, and the next one launches
+# from another register once that one has moved. A register moves once.
 for {set round 0} {$round < 3} {incr round} {
   # EARLIER LAUNCH
   set launches {}
