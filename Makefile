@@ -27,6 +27,7 @@ build/stamps/%.sha1: % FORCE
 FORCE:
 
 include flow/pnr.mk
+include flow/handoff.mk
 
 # SYNTHESIS
 synth: synth-part synth-top
@@ -178,6 +179,7 @@ signoff:
 	$(MAKE) -k -j2 signoff-part final-top || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k -j3 checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	for file in build/*/synth.time build/*/logs/*.time; do \
 	  if [ -f $$file ]; then echo "$$(dirname $$file): $$(cat $$file)"; fi; \
 	done > build/stage_times.txt; \
@@ -209,4 +211,4 @@ ci-physical:
 	$(MAKE) place-part check-place-part early-part early-top check-floorplan-part
 
 clean:
-	rm -rf build/prp_part build/prp_top build/signoff build/checks build/stamps
+	rm -rf build/prp_part build/prp_top build/signoff build/checks build/stamps build/handoff
