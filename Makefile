@@ -149,6 +149,12 @@ check-power:
 	$(SIGNOFF) run signoff/prp_part.toml --only power $(POWER_PARTIAL) -j 4 --out build/signoff/prp_part.partial
 	$(SIGNOFF) run signoff/prp_top.toml --only power $(POWER_IDLE) -j 4 --out build/signoff/prp_top.idle
 	$(SIGNOFF) run signoff/prp_top.toml --only power $(POWER_PARTIAL) -j 4 --out build/signoff/prp_top.partial
+	@mkdir -p build/checks
+	$(PYTHON_EXE) scripts/power_table.py \
+	  --top-full build/signoff/prp_top --top-idle build/signoff/prp_top.idle \
+	  --top-partial build/signoff/prp_top.partial --part-full build/signoff/prp_part \
+	  --part-idle build/signoff/prp_part.idle --part-partial build/signoff/prp_part.partial \
+	  > build/checks/power_table.rst
 	$(PYTHON_EXE) scripts/check_power_ratio.py \
 	  --top-full build/signoff/prp_top --top-idle build/signoff/prp_top.idle \
 	  --top-partial build/signoff/prp_top.partial --part-full build/signoff/prp_part \

@@ -18,7 +18,7 @@ endef
 
 .PHONY: floorplan-part place-part cts-part route-part final-part \
   floorplan-top place-top cts-top route-top final-top ir-top \
-  check-floorplan check-floorplan-part check-floorplan-top pictures
+  check-floorplan check-floorplan-part check-floorplan-top pictures pictures-final
 
 # PARTITION
 floorplan-part: build/prp_part/floorplan.odb
@@ -164,3 +164,13 @@ check-floorplan-top: build/prp_top/place.odb
 pictures: build/prp_part/place.odb build/prp_top/place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py build/prp_part/place.odb runs/prp_part_place.png --width 600
 	$(PYTHON_EXE) scripts/layout_picture.py build/prp_top/place.odb runs/prp_top_place.png --width 1400
+
+# Routed layouts and full-load drop maps of each level, after sign-off. The drop maps show the
+# top's own cells and the partition's, and leave the other level white.
+pictures-final: build/prp_part/final.odb build/prp_top/final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py build/prp_part/final.odb runs/prp_part_route.png --width 600
+	$(PYTHON_EXE) scripts/layout_picture.py build/prp_top/final.odb runs/prp_top_route.png --width 1400
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/prp_part/ir/VDD.voltage.csv runs/prp_part_ir_vdd.png \
+	  --supply 0.7 --bin 1
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/prp_top/ir/VDD.voltage.csv runs/prp_top_ir_vdd.png \
+	  --supply 0.7 --bin 2
