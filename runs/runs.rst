@@ -1164,3 +1164,60 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      -
      - ``signoff-4.rst``
+   * - ms-4
+     - both, ``make signoff`` from a clean clone of edc6b4e, twelve threads
+     - stopped by hand after the partition's views (55 min), to start ms-5
+       with the RTL changes below; partition final timing +4.4 ps setup,
+       +19.8 ps hold, clock latency 295.4 to 363.6 ps at SS
+     - +4.4 (partition)
+     -
+     - +19.8 (partition)
+     - 0
+     -
+     -
+     - ``signoff-5.rst``
+   * - bench-top-s11
+     - prp_top, ``signoff --only bench`` on the reversed down bus and the
+       port reset synchronizer
+     - bench 16 of 16, pass cycles 768, LANES 2
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-5.rst``
+   * - place-top-s11 and grt-top-8
+     - prp_top, both RTL changes and the result registers held by their
+       pins, on ms-3's partition, three threads, scratch script
+     - global route with repair
+     - +0.8 (placement), -19.1 (tree), -114.2 and -98.1 (global routes)
+     - -20.090 (global routes)
+     - -30.8 (global routes)
+     - 0
+     -
+     - 6,022.5 (placement)
+     - ``signoff-5.rst``
+   * - eco-test-s11
+     - prp_top, the ECO's port register window and leaf copies on top2's
+       routed database and extraction, no routing
+     - ``u_seq.eph_valid_q`` and ``veh_valid_q`` 676 to 623 ps, port mean
+       598 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-5.rst``
+   * - flat-shift-1
+     - both, ``check-flat`` at SS in shift on ms-3's sign-off outputs with
+       the ICG condition taken out of the Liberty copy
+     - 0 unclocked pins (46,990 before)
+     - +214.1
+     -
+     - +21.8
+     -
+     -
+     -
+     - ``signoff-5.rst``

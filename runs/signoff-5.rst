@@ -1,0 +1,157 @@
+Sign-off 5: the down bus, the port reset and flat shift timing
+===============================================================
+
+Down bus and result registers
+-----------------------------
+
+Every setup miss of so-top-9 (37 endpoints, -78.7 ps) and so-top-10 (85
+endpoints, -82.0 ps) ended on the down bus's first stage, which served
+``u_part0`` at the west end and was loaded in one cycle from the atmosphere
+evaluator and the ephemeris loader in the east column. The bus is now loaded
+beside ``u_part3`` and a word moves west one partition a cycle, so partition p
+receives it 4 - p cycles after the take (design review case 33). We chose this
+over a register at the source end followed by the old east-moving bus, because
+the reversed bus needs no extra stage and was already placed once (grt-top-7).
+
+grt-top-7 had lost the merge's result entries to the north strip over
+``u_part3`` (x = 518 um, y = 214 um, against x = 610 um, y = 124 um in top2),
+and placement missed by 272.7 ps on the result outputs. The placement stage now
+puts the 280 registers that drive ``res_*`` or take ``res_ready``, found by
+query, in the rows beside their pins and holds them there through global
+placement. A placement region for them made global placement diverge::
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+   increasing relative to minimum, and the HPWL has significantly worsened.
+
+place-top-s11 ran the top from synthesis to global route on ms-3's partition
+with both RTL changes, at three threads, in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top2 (old bus)
+     - grt-top-7 (new bus, free)
+     - place-top-s11 (new bus, held)
+   * - placement (ps)
+     - -25.0
+     - -272.7
+     - +0.8
+   * - tree stage (ps)
+     - -66.5
+     - -151.5
+     - -19.1
+   * - global route, before and after repair (ps)
+     - -145.7 and -131.8
+     - -352.8 before repair
+     - -114.2 and -98.1
+   * - hold after repair (ps)
+     - +3.8
+     -
+     - -30.8
+
+No down bus register is among the 63 worst endpoints on global routes any
+more. They now run from ``u_atm.out_head[0]`` through the atmosphere
+handshake to the loader's staging registers (``u_eph.tropo_stage``,
+``u_eph.iono_stage``), with the launch clock 102 ps later than the capture
+clock (819.1 against 716.6 ps). In top2's sign-off the same paths had +27 ps.
+This is the top's clock balance (class 2 below), not the bus. Hold after
+repair on global routes is worse than top2's and is repaired in the routing
+stage and the ECO.
+
+Stream port reset
+-----------------
+
+``res_valid`` missed its output budget by 16.2 ps in so-top-10, on a path from
+``core_rst_n`` in the west column. The readies and ``res_valid`` now take the
+reset from a second synchronizer of ``rst_n``, which the placement stage finds
+among the result port registers and puts beside the result pins (x = 632 um,
+y = 164 um in place-top-s11). Synthesis first merged the two synchronizers
+into one, as a reading of the change showed (case 35), so their flops are now
+kept. The top's netlist has all six synchronizer flops.
+
+Port skew
+---------
+
+In so-top-10 two port registers were late::
+
+   port_skew/func/SS/clk  0.065913 ns (at most 0.05), u_seq.eph_valid_q$_SDFF_PN0_/CLK
+   at 0.6604, mean 0.5945; 2 of 665 port registers over
+
+``u_seq.veh_valid_q`` and ``u_seq.eph_valid_q`` hang on a leaf of the free
+branch that the tree balanced to about 660 ps, and the second ECO round then
+put them behind a buffer for their clock pin slew. The ECO now moves a port
+register more than 40 ps after the port registers' mean onto the first net
+ahead of its leaf that brings it inside, within its hold and setup slack, and
+gives slow clock pins a copy of their leaf, driven from the leaf's input,
+instead of a buffer behind it. Run on top2's routed database and its
+extraction (eco-test-s11), both registers moved from 676 to 623 ps against a
+mean of 598 ps. The routed result comes with the next ``make signoff``.
+
+Flat timing in shift mode
+-------------------------
+
+``check-flat`` in ms-3 reported every gated register in shift mode as
+unclocked, while sign-off timed shift mode at each level through the same
+gates with the same constraints. The difference is in the Liberty that each
+reads. Sign-off reads the kit's sequential library from a copy in which the
+ICG cells' CLK to GCLK fall arc has no ``when`` condition::
+
+   10452c10452
+   <         when : "(ENA) + (!ENA * SE)";
+   ---
+   >
+
+Our check read the kit's file as it is. With SE held at 1 by case analysis,
+OpenSTA then passes no clock through the gate. A netlist of one
+``ICGx1_ASAP7_75t_R`` driving one ``DFFHQNx1_ASAP7_75t_R``, with a 1 ns clock
+and an input delay on D, shows it in ``sta`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequential Liberty
+     - SE held at 0
+     - SE held at 1
+   * - the kit's file
+     - D timed, slack 975.32 ps
+     - ``No paths found.``
+   * - without the condition
+     - D timed, slack 975.32 ps
+     - D timed, slack 975.32 ps
+
+The condition is (ENA) + (!ENA * SE), which is 1 whenever SE is 1, so the
+arc should stay enabled. We did not trace the cause inside OpenSTA.
+``scripts/flat_timing.tcl`` now reads the sequential library of each corner
+from a copy in its output folder without that condition, in both modes, and
+stops if the copy does not lose it on exactly ten ICG arcs. A new bad case
+(``gate_condition_kept``) runs shift mode on the kit's own files and must
+fail on unclocked registers.
+
+On ms-3's sign-off outputs at SS, before (``check-flat`` in ms-3) and after
+(flat-shift-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - register clock pins without a clock
+     - 46,990
+     - 0
+   * - flops timed from ``clk``
+     - 699
+     - 47,670 (41,404 in the partitions)
+   * - setup in shift (ps)
+     - +651.3, on the ungated registers alone
+     - +214.1
+   * - hold in shift (ps)
+     - +30.5
+     - +21.8
+   * - insertion delay and skew (ps)
+     - 595.4 and 63.0
+     - 650.1 and 117.7
+
+TT and FF in shift were not run on ms-3; the next ``make signoff`` runs all
+three corners in both modes.
