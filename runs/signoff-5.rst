@@ -155,3 +155,26 @@ On ms-3's sign-off outputs at SS, before (``check-flat`` in ms-3) and after
 
 TT and FF in shift were not run on ms-3; the next ``make signoff`` runs all
 three corners in both modes.
+
+SRAM enables in idle
+--------------------
+
+The bench counted SRAM accesses on enabled edges of each macro's own clock, so
+an enable held high behind a closed clock gate counted nothing. Each SRAM
+model now also counts rises of its enable pin, and of enable without write
+enable, apart from the clock, including a pin already high when the count
+starts. Idle fails on any enable pin activity in any domain, and partial load
+on any pin read in a partition whose channels are all disabled. The bad input
+``tests/cases/bench/tropo_enable_held_gated.patch`` holds the troposphere
+SRAM's enable high while the top's gate is closed::
+
+   SRAM enables/reads over the idle window: u_part0 0/0 pin 0/0 ... top 0/0 pin 1/1
+   ERROR [idle] top: SRAM enable pin high 1 times while idle
+   PASS: tropo_enable_held_gated.patch is rejected by +test=idle
+
+On the unchanged RTL the bench passes 16 of 16, with every domain at
+``0/0 pin 0/0`` in idle and partitions 1 to 3 at ``0/0 pin 0/0`` in partial
+load. Mutants: 29 of 30 and 18 of 20 caught, with the same three survivors
+as before (28, 90, 101). The count is of rises, not cycles, so it serves only
+the zero checks. It was run on RTL only. The gate-level bench with it runs in
+the next sign-off.

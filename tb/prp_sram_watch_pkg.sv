@@ -8,8 +8,11 @@ package prp_sram_watch_pkg;
   localparam logic [2:0] TOP = 3'd4;
 
   bit watch = 1'b0;
-  int enables [0:4];   // edges with ce_in high
-  int reads [0:4];     // edges with ce_in high and we_in low
+  int enables [0:4];       // edges with ce_in high
+  int reads [0:4];         // edges with ce_in high and we_in low
+  int pin_enables [0:4];   // rises of ce_in, with or without a clock
+  int pin_reads [0:4];     // rises of ce_in && !we_in
+  int watch_starts = 0;
 
   // DOMAIN OF A MACRO
   // The lowest partition named in the path wins. Icarus 13 crashed on a return from inside
@@ -32,12 +35,25 @@ package prp_sram_watch_pkg;
     if (!write) reads[index]++;
   endfunction
 
+  function automatic void count_pin_enable(logic [2:0] index);
+    if (watch) pin_enables[index]++;
+  endfunction
+
+  function automatic void count_pin_read(logic [2:0] index);
+    if (watch) pin_reads[index]++;
+  endfunction
+
+  // The models wait on watch_starts to count a pin that is already high, so it is bumped last, after the
+  // counters are cleared and the watch is on.
   function automatic void watch_start();
     for (int d = 0; d < 5; d++) begin
       enables[d] = 0;
       reads[d] = 0;
+      pin_enables[d] = 0;
+      pin_reads[d] = 0;
     end
     watch = 1'b1;
+    watch_starts++;
   endfunction
 
   function automatic void watch_stop();

@@ -1244,11 +1244,17 @@ module prp_tb;
   endtask
 
   // SRAM ACTIVITY
+  // Each domain shows the enables and reads at clock edges, then the rises of the same on the pins.
+  function automatic string domain_name(int domain);
+    return domain == int'(TOP) ? "top" : $sformatf("u_part%0d", domain);
+  endfunction
+
   function automatic void report_sram_counts(string window);
     string text;
     text = "";
     for (int d = 0; d < 5; d++)
-      text = {text, $sformatf(" %s %0d/%0d", d == int'(TOP) ? "top" : $sformatf("u_part%0d", d), enables[d], reads[d])};
+      text = {text, $sformatf(" %s %0d/%0d pin %0d/%0d", domain_name(d), enables[d], reads[d], pin_enables[d],
+                              pin_reads[d])};
     $display("%0t SRAM enables/reads over the %s window:%s", $time, window, text);
   endfunction
 
@@ -1258,13 +1264,21 @@ module prp_tb;
     for (int d = 0; d < 5; d++) total += enables[d];
     report_sram_counts("idle");
     if (total > 0) fail($sformatf("%0d SRAM enables while idle", total));
+    for (int d = 0; d < 5; d++)
+      if (pin_enables[d] > 0)
+        fail($sformatf("%s: SRAM enable pin high %0d times while idle", domain_name(d), pin_enables[d]));
   endfunction
 
   function automatic void check_disabled_reads(logic [63:0] enable);
     report_sram_counts("steady");
     for (int p = 0; p < 4; p++)
-      if (enable[16 * p +: 16] == '0 && reads[p] > 0)
-        fail($sformatf("%0d SRAM reads in u_part%0d, whose channels are all disabled", reads[p], p));
+      if (enable[16 * p +: 16] == '0) begin
+        if (reads[p] > 0)
+          fail($sformatf("%0d SRAM reads in u_part%0d, whose channels are all disabled", reads[p], p));
+        if (pin_reads[p] > 0)
+          fail($sformatf("%0d SRAM read enables on the pins in u_part%0d, whose channels are all disabled",
+                         pin_reads[p], p));
+      end
   endfunction
 
   // March C- reads and writes every word five times each. No other access may reach an SRAM while the test

@@ -51,6 +51,21 @@ module fakeram7_64x256 (
   always @(posedge clk)
     if (ce_in) count_access(watch_domain, we_in);
 
+  // PIN ACTIVITY
+  // The enable pin is counted apart from the clock as well, so that an enable held high behind a closed clock
+  // gate is still seen. A pin that is already high when the watch starts counts once, on watch_starts.
+  logic pin_read;
+
+  assign pin_read = ce_in && !we_in;
+
+  always @(posedge ce_in) count_pin_enable(watch_domain);
+  always @(posedge pin_read) count_pin_read(watch_domain);
+
+  always @(watch_starts) begin
+    if (ce_in) count_pin_enable(watch_domain);
+    if (pin_read) count_pin_read(watch_domain);
+  end
+
   always @(posedge clk) begin
     if (ce_in && we_in)
       mem[addr_in] <= wd_in;
