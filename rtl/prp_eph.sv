@@ -146,17 +146,23 @@ module prp_eph (
   end
 
   // ATMOSPHERE STAGING
+  // A staged coefficient leaves the buffer whenever it is at the head, so
+  // its load does not wait for pop, which also carries the down bus's
+  // write ready from the atmosphere FIFO (-98.1 ps on global routes in
+  // grt-top-8).
   logic [31:0] iono_stage [3];
   logic [31:0] tropo_stage [3];
   logic        tropo;
+  logic        stage_load;
 
-  assign tropo = op == OP_TROPO;
+  assign tropo      = op == OP_TROPO;
+  assign stage_load = head_valid && is_atmosphere && !is_commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       iono_stage  <= '{default: '0};
       tropo_stage <= '{default: '0};
-    end else if (pop && is_atmosphere && !is_commit) begin
+    end else if (stage_load) begin
       if (tropo)
         tropo_stage[index[1:0]] <= value[31:0];
       else

@@ -1221,3 +1221,14 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-5.rst``
+   * - grt-top-9
+     - prp_top, place-top-s11 with the loader's staging load taken from the
+       buffer state, three threads, scratch script
+     - global route with repair
+     - -16.6 (placement), -41.6 (tree), -112.1 and -85.5 (global routes)
+     - -0.531 (global routes)
+     - +8.6 (global routes)
+     - 0
+     -
+     -
+     - ``signoff-5.rst``

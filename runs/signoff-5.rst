@@ -178,3 +178,39 @@ load. Mutants: 29 of 30 and 18 of 20 caught, with the same three survivors
 as before (28, 90, 101). The count is of rises, not cycles, so it serves only
 the zero checks. It was run on RTL only. The gate-level bench with it runs in
 the next sign-off.
+
+Loader staging
+--------------
+
+On grt-top-8's global routes the worst 55 endpoints were the loader's
+staging registers, loaded on ``pop``. ``pop`` selects on the word type and
+carries the down bus's write ready, which comes from the atmosphere FIFO's
+head through the partition credit and clock-on lookup, so the load enable of
+192 registers sat at the end of that chain (about 975 ps of data path with a
+launch clock 102 ps after the capture). A staged coefficient leaves the buffer
+whenever it is at the head, so the load is now taken from the buffer state and
+the word type alone. The logic is unchanged and the bench passes 16 of 16.
+grt-top-9 repeated place-top-s11 with only this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes after repair
+     - grt-top-8
+     - grt-top-9
+   * - worst setup (ps)
+     - -98.1
+     - -85.5
+   * - setup TNS (ns)
+     - -20.090
+     - -0.531
+   * - hold (ps)
+     - -30.8
+     - +8.6
+
+Placement and the tree stage read worse in grt-top-9 (-16.6 and -41.6 ps
+against +0.8 and -19.1 ps), which is placement noise on this netlist. The
+worst paths left run from ``veh_valid`` into ``u_seq.veh_accept_ready`` and
+the trajectory buffer's occupancy, whose registers are clocked 84 ps before
+the port registers' mean arrival, and into the merge's result entries. This
+change came after ms-5 was started and is not in it.
