@@ -209,7 +209,7 @@ grt-top-9 repeated place-top-s11 with only this change:
      - +8.6
 
 Placement and the tree stage read worse in grt-top-9 (-16.6 and -41.6 ps
-against +0.8 and -19.1 ps), which is placement noise on this netlist. The
+against +0.8 and -19.1 ps), which we did not trace; the two runs place netlists that differ only in the loader's enable. The
 worst paths left run from ``veh_valid`` into ``u_seq.veh_accept_ready`` and
 the trajectory buffer's occupancy, whose registers are clocked 84 ps before
 the port registers' mean arrival, and into the merge's result entries. This
