@@ -244,7 +244,8 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
 active low, asserted asynchronously and released through a two-flop
-synchronizer in the west column. Each reset pin must stay low for at least
+synchronizer in the west column. ``rst_n`` has a second synchronizer in the
+east column, which holds the stream ports' readies and ``res_valid`` low. Each reset pin must stay low for at least
 40 ns with both clocks running, which covers the ring synchronizer, the copy
 of each reset into the other domain and the 8 ``clk`` cycles of the partition
 reset and the down-bus pipeline. Either reset may be asserted alone. A ring
