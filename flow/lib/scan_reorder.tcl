@@ -25,7 +25,9 @@ proc reorder_sorted {items} {
 proc reorder_tail_pin {block port_name} {
   set net [[$block findBTerm $port_name] getNet]
   set load "NULL"
-  for {set depth 0} {$depth < 16} {incr depth} {
+  # A chain that ends in the east column reaches its west edge port through about 15 wire
+  # buffers (chain 17 in ms-5), so the walk allows many more.
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver "NULL"
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
