@@ -45,7 +45,8 @@ cts-part: build/prp_part/cts.odb
 route-part: build/prp_part/route.odb
 final-part: build/prp_part/final.odb build/prp_part/final.gds
 
-build/prp_part/clock_tree.odb: $(call content,build/prp_part/place.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl)
+build/prp_part/clock_tree.odb: $(call content,build/prp_part/place.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl \
+  flow/prp_part/clock.tcl flow/prp_part/clock_root.tcl flow/prp_part/clock_leaves.tcl)
 	$(call openroad_stage,prp_part,cts,cts,$(LATE_STAGE))
 
 build/prp_part/cts.odb: $(call content,build/prp_part/clock_tree.odb flow/lib/cts_repair.tcl)

@@ -214,3 +214,58 @@ worst paths left run from ``veh_valid`` into ``u_seq.veh_accept_ready`` and
 the trajectory buffer's occupancy, whose registers are clocked 84 ps before
 the port registers' mean arrival, and into the merge's result entries. This
 change came after ms-5 was started and is not in it.
+
+Partition clock tree
+--------------------
+
+The flat insertion delay is the trunk to ``u_part3`` plus the partition's own
+latency, about 330 ps at SS, which leaves the trunk almost nothing of the
+600 ps. The partition's latest register at the tree stage (391.9 ps, ms-4's
+placement) sits behind eight cells, each 30 to 50 ps at SS: the clock port's
+driver into 23 fF (58.8 ps), the root BUFx24 (50.2 ps), three tree levels,
+two of the builder's delay buffers (32.5 and 45.1 ps), the ICGx1 gate
+(36.3 ps), the gate tree's BUFx24 root and a leaf. The builder balances
+branches with delay chains that it sizes without wires, and the registers
+behind them came out up to 33 ps after the latest unpadded one, which set both
+the maximum and most of the skew.
+
+ptree-s11 tried 17 changes at the tree stage on ms-4's placed partition,
+each with a stated reason, at three threads. The ones that count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - latency min to max (ps)
+     - skew (ps)
+   * - baseline (ms-4)
+     - 332.8 to 391.9
+     - 59.1
+   * - ``-no_insertion_delay``
+     - 227.8 to 409.9
+     - 182.1
+   * - root buffer BUFx12f
+     - 319.5 to 382.7
+     - 63.2
+   * - root BUFx12f and gates ICGx2_ASAP7_75t_L
+     - 302.0 to 362.1
+     - 60.1
+   * - the same, overshooting delay buffers taken out
+     - 302.0 to 352.9
+     - 50.9
+   * - the same, early gates, leaves and free leaves padded
+     - 328.2 to 352.9
+     - 24.7
+
+Stronger tree levels, a macro clustering size of 12, a second clustering
+level and a delay derate changed nothing or made it worse. After the repair
+step of the tree stage the chosen tree reads 328.1 to 353.9 ps with 25.8 ps of
+skew, setup +0.1 ps and hold +10.0 ps (baseline 333.8 to 393.2 ps, 59.4 ps,
+-6.4 ps and +10.0 ps), with 281 more clock buffers and 484 fewer hold
+buffers. The tree stage takes 255 s at three threads instead of 40 s.
+
+The flow now builds this tree (``flow/prp_part/clock_root.tcl``,
+``clock_leaves.tcl`` and the root buffer in ``clock.tcl``). It has not been
+routed: ms-5 ran without it, and the flat figures with it are not measured.
+If the 39 ps carries through routing, the flat insertion delay would still
+be about 611 ps, so the top's trunk needs its own work too.
