@@ -1232,3 +1232,14 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-5.rst``
+   * - ptree-s11
+     - prp_part, 17 clock tree trials at the tree stage on ms-4's placement,
+       three threads, scratch folder
+     - tree stage with repair for the chosen tree
+     - +0.1 (chosen), -6.4 (baseline)
+     -
+     - +10.0
+     -
+     -
+     -
+     - ``signoff-5.rst``
