@@ -1,6 +1,90 @@
 Sign-off 5: the down bus, the port reset and flat shift timing
 ===============================================================
 
+
+ms-5
+----
+
+ms-4 (``make signoff`` from a clean clone of edc6b4e) was stopped by hand
+after the partition's views, so that the RTL changes below could be measured
+in one run. ms-5 then ran ``make signoff`` from a clean clone of 4e90cca at
+twelve threads. It built and signed off the partition and stopped at the top's
+tree stage::
+
+   scan_reorder: chain 16 on clk, 2086 flops on 192 leaves
+   Error: cts.tcl, 112 scan_reorder: no chain flop found behind scan_out[17]
+
+Chain 17 ended in the east column, and the walk from its west edge port
+passed the scan-out gate and 14 wire buffers before the flop, two more than
+its limit of 16 cells. The limit is now 64 (a71890b). The same folder was
+moved to a71890b, which also holds the loader change and the SRAM enable
+checks, and ``make signoff`` was run again. It kept the partition's stages,
+whose inputs were unchanged in content (the partition's synthesis and tree
+stage ran again and gave the same outputs), signed off the partition again,
+and built the top anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - partition place, tree, tree repair, route (first run)
+     - 424, 34, 553, 1,515
+   * - partition ECO, final, views, GDS (first run)
+     - 100, 76, 114, 12
+   * - partition sign-off (second run)
+     - 2,202
+   * - top floorplan, place, tree, tree repair
+     - 111, 197, 82, 207
+   * - top route
+     - 1,915
+   * - top ECO rounds
+     - 1,469 and 1,438
+   * - top final and GDS
+     - 56 and 27
+
+The partition route took 31.0 GB and the top's ECO 18.8 GB.
+
+so-part-12, the partition's sign-off in the second run::
+
+   SIGNOFF PASS prp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +4.4 ps at SS and hold +5.0 ps at FF in both modes, clock latency
+305.2 ps with 62.6 ps of skew and 19.9 ps of port skew, IR 0.43%, 0 DRC
+violations, 41.5 mW at full load. so-part-11 in the first run failed only on
+the pending row for the scan-enable slew, under which nothing failed any more
+after the routing stage's split, and the row was removed.
+
+The top through the flow, against top2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top2 (ps)
+     - ms-5 (ps)
+   * - placement
+     - -25.0
+     - -0.8
+   * - global route after repair
+     - -131.8
+     - -40.1
+   * - before ECO round 1
+     - -115.8
+     - -79.8
+   * - before ECO round 2
+     - -130.6
+     - -27.5
+   * - final, flow's own timing
+     - -82.0
+     - -23.9 (TNS -0.298 ns), hold +27.7
+
+The worst final paths start at ``u_traj.request_elem[0]`` and
+``u_merge.turn[0]``. The ECO's port register window moved
+``u_seq.eph_valid_q`` and ``u_seq.veh_valid_q`` 46 and 47 ps earlier in the
+first round (53 and 54 ps after the mean before), and the second round gave
+three clock pins copies of their leaves.
+
 Down bus and result registers
 -----------------------------
 
@@ -269,3 +353,18 @@ The flow now builds this tree (``flow/prp_part/clock_root.tcl``,
 routed: ms-5 ran without it, and the flat figures with it are not measured.
 If the 39 ps carries through routing, the flat insertion delay would still
 be about 611 ps, so the top's trunk needs its own work too.
+
+Tie cells
+---------
+
+so-top-11 failed electrical on 12 pins at every corner::
+
+   fail slew/func/SS: 12 pins over; worst ring_sync_rst_n$_DFF_PN0_/SETN 0.6069 ns (at most 0.32)
+
+Synthesis leaves one tie cell for each constant. The top's single TIEHIx1
+drove the set pins and the first-stage D pins of all three reset
+synchronizers, at x = 353 um (ring), 533 um (core) and 632 um (stream ports)
+in ms-5, from beside the last one. The placement stage now gives each tie
+load a cell of its own (``repair_tie_fanout``). On grt-top-9's floorplan
+(tie-s11) that made 13 TIEHIx1 cells, each within 2 um of its load, with
+placement at -0.8 ps. The routed result comes with the next ``make signoff``.

@@ -30,6 +30,14 @@ foreach inst $held_cells {
 # repair steps below buffer the chain ends and the scan enable tree.
 source flow/lib/scan_stitch.tcl
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, and the top's three reset synchronizers, west,
+# north and east, shared one TIEHIx1 over 280 um (0.607 ns of slew at SS in so-top-11). Each load
+# gets a tie cell of its own beside it.
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 2 $tie
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Case analysis makes the scan controls and chain inputs constant, and port buffering and repair
 # skip constant nets. They are released for both, so that scan_en and scan_mode get an input
