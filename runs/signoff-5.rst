@@ -260,8 +260,7 @@ On the unchanged RTL the bench passes 16 of 16, with every domain at
 ``0/0 pin 0/0`` in idle and partitions 1 to 3 at ``0/0 pin 0/0`` in partial
 load. Mutants: 29 of 30 and 18 of 20 caught, with the same three survivors
 as before (28, 90, 101). The count is of rises, not cycles, so it serves only
-the zero checks. It was run on RTL only. The gate-level bench with it runs in
-the next sign-off.
+the zero checks. so-top-11 ran it on the top's netlists too (gatesim 24 of 24).
 
 Loader staging
 --------------
@@ -297,7 +296,7 @@ against +0.8 and -19.1 ps), which we did not trace; the two runs place netlists 
 worst paths left run from ``veh_valid`` into ``u_seq.veh_accept_ready`` and
 the trajectory buffer's occupancy, whose registers are clocked 84 ps before
 the port registers' mean arrival, and into the merge's result entries. This
-change came after ms-5 was started and is not in it.
+change is in ms-5's second run.
 
 Partition clock tree
 --------------------
