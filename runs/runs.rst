@@ -1243,3 +1243,37 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-5.rst``
+   * - ms-5 and so-part-12
+     - both, ``make signoff`` from a clean clone of 4e90cca, run again in the
+       same folder at a71890b after a stop in the top's tree stage; partition
+       sign-off in the second run
+     - partition SIGNOFF PASS (28 passed)
+     - +4.4 (partition)
+     - 0
+     - +5.0 (partition, FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,520.2 (partition)
+     - ``signoff-5.rst``
+   * - so-top-11
+     - prp_top, sign-off in ms-5's second run
+     - SIGNOFF FAIL: electrical (tie net slew), levels (stale row); open:
+       slack, clocks (port skew 60.3 ps), record
+     - -23.9
+     - -0.298
+     - +2.5 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 6,796.0
+     - ``signoff-5.rst``
+   * - tie-s11
+     - prp_top, placement with a tie cell for each tie load on grt-top-9's
+       floorplan, three threads, scratch folder
+     - placed, 13 TIEHIx1 cells each within 2 um of its load
+     - -0.8
+     -
+     - +12.5
+     -
+     -
+     -
+     - ``signoff-5.rst``

@@ -85,6 +85,77 @@ The worst final paths start at ``u_traj.request_elem[0]`` and
 first round (53 and 54 ps after the mean before), and the second round gave
 three clock pins copies of their leaves.
 
+so-top-11, the top's sign-off in the second run::
+
+   SIGNOFF FAIL prp_top (not signed off): 25 passed; failed: electrical, levels; open: slack, clocks, record
+
+* Setup -23.9 ps at SS on 29 endpoints (-0.298 ns in all), from
+  ``u_traj.request_elem[0]`` into ``u_traj.product_high`` and from
+  ``u_merge.turn[0]``. The launch register is clocked at 653 ps and the
+  capture register about 115 ps earlier, inside the top's own tree. Hold is met
+  (+2.5 ps at FF). The down bus and ``res_valid`` misses of so-top-10 are gone.
+* Port skew 60.3 ps at SS, ``u_seq.veh_accept_ready`` and four more of 666
+  port registers after the mean of 591.3 ps. The window of the ECO moved the
+  two registers of so-top-10 but only acts on registers that are late by
+  more than 40 ps and on nets ahead of their own leaf.
+* Electrical: the tie net of the reset synchronizers (below).
+* Levels failed only on its stale pending row, since the partition now
+  passes, and the row was removed. Record has no top row, since ``make
+  signoff`` runs without ``--record``.
+* Passed: bench 16 of 16, gatesim 24 of 24, coverage, mutants, equiv, rtl,
+  crossings, DRC (0), LVS, power 196.2 mW, IR 1.30%, routing, grid, macros.
+
+Project checks in ms-5: reset_x, utilization (52.87%), clock gates (98.4%),
+SLVT (6.5% and 6.9%), scan shift of 20 chains and combined IR (2.170% at 1.25
+times load) pass. Flat timing fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - setup (ps)
+     - hold (ps)
+     - insertion (ps)
+     - skew (ps)
+   * - SS func
+     - -23.9
+     - +21.4
+     - 660.2
+     - 120.2
+   * - TT func
+     - +157.0
+     - +4.2
+     - 528.0
+     - 118.3
+   * - FF func
+     - +191.2
+     - -16.8
+     - 451.5
+     - 118.9
+   * - SS shift
+     - +293.2
+     - -38.7
+     - 660.2
+     - 120.2
+   * - TT shift
+     - +490.1
+     - -37.8
+     - 528.0
+     - 118.3
+   * - FF shift
+     - +579.5
+     - -49.2
+     - 451.5
+     - 118.9
+
+Shift mode is timed flat in every corner now, with no unclocked register.
+Its hold misses run from ``scan_in[0]``, ``[4]`` and ``[12]`` into the first
+chain flop of a partition, which both levels' own sign-off meet, so the
+partition view's hold requirement at its scan inputs looks optimistic. We did
+not trace it. The functional hold miss at FF runs from ``veh_valid`` into
+``u_traj.u_sram.we`` and ``u_traj.second_beat`` (-16.8 and -9.6 ps), which the
+top's own sign-off meets.
+
 Down bus and result registers
 -----------------------------
 
