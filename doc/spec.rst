@@ -575,3 +575,84 @@ Floorplan
 
 The die, partition outline and pin placement are derived in
 ``doc/floorplan.rst``.
+
+Power
+-----
+
+Power is taken from the bench's ``workload``, ``partial`` and ``idle`` windows
+on the final netlists of both levels with their extracted parasitics at TT,
+every pin annotated. The partition row is one partition. The top's macros
+are its three SRAMs and the four partitions as seen through their views, so
+its total is the whole die's. SRAM power is the stated 4 mW for each enabled
+macro and 0.2 mW for each disabled one, so every total is an estimate. All
+figures are in mW from ms-5 (so-part-12, so-top-11 and ``check-power``,
+written by ``scripts/power_table.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - load
+     - clock network
+     - sequential
+     - combinational
+     - cells total
+     - macros
+     - total
+   * - prp_part
+     - full
+     - 2.95
+     - 2.31
+     - 8.80
+     - 14.05
+     - 27.41
+     - 41.47
+   * - prp_part
+     - partial
+     - 2.94
+     - 2.30
+     - 8.77
+     - 14.02
+     - 27.41
+     - 41.43
+   * - prp_part
+     - idle
+     - 0.01
+     - 0.03
+     - 0.20
+     - 0.25
+     - 16.52
+     - 16.76
+   * - prp_top
+     - full
+     - 6.20
+     - 2.33
+     - 1.35
+     - 9.87
+     - 186.33
+     - 196.21
+   * - prp_top
+     - partial
+     - 6.10
+     - 2.10
+     - 0.43
+     - 8.63
+     - 186.33
+     - 194.96
+   * - prp_top
+     - idle
+     - 1.61
+     - 0.91
+     - 0.13
+     - 2.65
+     - 178.26
+     - 180.90
+
+The standard-cell power of the whole die is the top's cells and four
+partitions' cells: 66.1 mW at full load, 23.4 mW at partial load (one
+partition at its partial figure, three at idle) and 3.6 mW in idle, so idle
+is 5.5% and partial load 35.4% of full load. In idle the root gates of all
+four partitions and of the top's datapath are closed, and what remains is
+the ungated branch of the sequencer, the gate enables and the
+synchronizers, and leakage. At partial load the three partitions without
+enabled channels are closed at their root gates, as in idle.

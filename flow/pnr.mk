@@ -175,3 +175,7 @@ pictures-final: build/prp_part/final.odb build/prp_top/final.odb
 	  --supply 0.7 --bin 1
 	$(PYTHON_EXE) scripts/ir_map.py build/signoff/prp_top/ir/VDD.voltage.csv runs/prp_top_ir_vdd.png \
 	  --supply 0.7 --bin 2
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/prp_part/ir/VSS.voltage.csv runs/prp_part_ir_vss.png \
+	  --supply 0 --bin 1
+	$(PYTHON_EXE) scripts/ir_map.py build/signoff/prp_top/ir/VSS.voltage.csv runs/prp_top_ir_vss.png \
+	  --supply 0 --bin 2

@@ -34,7 +34,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("voltages", help="NET.voltage.csv of a sign-off IR run")
     parser.add_argument("picture")
-    parser.add_argument("--supply", type=float, required=True, help="nominal voltage of the net")
+    parser.add_argument("--supply", type=float, required=True, help="nominal voltage of the net (0 for VSS)")
+    parser.add_argument("--vdd", type=float, default=0.7, help="supply voltage that the drop is a share of")
     parser.add_argument("--bin", type=float, default=2.0, help="um per pixel")
     args = parser.parse_args()
 
@@ -65,7 +66,7 @@ def main():
         pixels[offset:offset + 3] = colour(drop / largest if largest > 0 else 0.0)
     write_png(args.picture, pixels, width, height)
     print(f"ir_map: {args.picture}, {width} x {height} pixels, largest drop {largest * 1e3:.2f} mV "
-          f"({100 * largest / args.supply:.2f}% of {args.supply} V)")
+          f"({100 * largest / args.vdd:.2f}% of {args.vdd} V)")
     return 0
 
 
