@@ -167,25 +167,24 @@ load, and 3% for both added at 1.25 times full load (Design review, case 8).
      - value
      - run
    * - static drop, both levels added, 1.25 times load
-     - 2.512% (estimate)
-     - ``check_ir_combined.py`` on so-top-10 and so-part-10
+     - 2.170% (estimate)
+     - ``check-ir`` in ms-5
    * - static drop of the top at full load
-     - 1.574% (estimate)
-     - so-top-10
+     - 1.301% (estimate)
+     - so-top-11
    * - static drop of a partition at full load
      - 0.435% (estimate)
-     - so-part-10
+     - so-part-12
    * - power at full load, whole block
-     - 196.7 mW
-     - so-top-10
+     - 196.2 mW
+     - so-top-11
    * - power at full load, one partition
      - 41.5 mW
-     - so-part-10
+     - so-part-12
 
 The drop figures are estimates, because the SRAM views are typical only
-(0.7 V, 25 C), and so is the SRAM share of the power. so-top-10 ran on top2,
-a layout of the top made after ms-3 by a scratch script, and not by
-``make signoff``.
+(0.7 V, 25 C), and so is the SRAM share of the power. The power at idle and
+partial load is in the Keila-PRP specification, section Power.
 
 Clocks
 ------
@@ -214,30 +213,30 @@ The flat figures from the ``clk`` pin to the registers of both levels are:
      - skew (ps)
      - run
    * - SS
-     - 650.1 (miss)
-     - 117.7 (miss)
-     - ``check-flat`` in ms-3
+     - 660.2 (miss)
+     - 120.2 (miss)
+     - ``check-flat`` in ms-5
    * - TT
-     - 524.6
-     - 115.4 (miss)
-     - ``check-flat`` in ms-3
+     - 528.0
+     - 118.3 (miss)
+     - ``check-flat`` in ms-5
    * - FF
-     - 453.9
-     - 121.7 (miss)
-     - ``check-flat`` in ms-3
+     - 451.5
+     - 118.9 (miss)
+     - ``check-flat`` in ms-5
 
 The block's targets are 600 ps of insertion delay and 100 ps of skew at every
 corner. The SS insertion delay and the skew at every corner miss them. The
-tree stage of the flow has changed since ms-3 (grt-top-5 and top2), and no
-later run has measured the flat figures again. No insertion delay of
-``ring_clk`` is recorded.
+partition's clock tree has changed since ms-5 (ptree-s11), and no routed run
+has measured the flat figures with it. The top's sign-off puts the
+``ring_clk`` arrival at its registers at 321.4 ps at SS (so-top-11).
 
 The stream budgets below count from the mean clock arrival at the block's
 registers, not from the pin. A chip register that talks to the block must
 therefore be clocked with about the block's insertion delay, or the
 difference comes out of the budget. The port registers must stand within
-50 ps of the mean. so-top-10 found two of 665 outside it, the worst at
-65.9 ps at SS (miss).
+50 ps of the mean. so-top-11 found five of 666 outside it, the worst at
+60.3 ps at SS (miss).
 
 Resets
 ------
@@ -399,7 +398,7 @@ Each ring access is a 41-bit frame shifted in on ``ring_in`` with
 ``ring_clk`` cycles later. A fail bit is set by the first mismatching read
 and can be read while the test runs. MBIST runs on the final netlists as the
 bench run ``mbist`` in sign-off's gate-level simulation, which passed 24 of
-24 items on top2 (so-top-10).
+24 items in so-top-11.
 
 Hand-off views
 --------------
@@ -456,39 +455,31 @@ step in the same way.
        nearest the mean clock arrival as the reference pin of the stream
        budgets. Without that helper, the reference must be set by hand.
 
-The partition's DRC and LVS were clean in so-part-10. The top's DRC deck ran
-on 308 of the die's 1,536 windows and found no marker (so-top-9). Neither
+DRC and LVS were clean at both levels in so-part-12 and so-top-11. Neither
 level has been checked with real SRAM layouts.
 
 Open items
 ----------
 
-The design is not signed off. ms-3 (commit e1f5fcc) is the last
-``make signoff`` run, and the fixes named below came after it and have not
-been through ``make signoff``.
+The design is not signed off. ms-5 (commits 4e90cca and a71890b) is the last
+``make signoff`` run. The partition passes sign-off there (so-part-12). The
+top does not (so-top-11):
 
-* The top misses setup at SS by 78.7 ps on 37 endpoints (so-top-9) and by
-  82.0 ps on 85 (so-top-10), all on the down bus's first stage, which is
-  loaded from the east column and serves ``u_part0`` at the west end.
-  ``res_valid`` misses by 16.2 ps from the core reset (so-top-10). Hold is
-  met in so-top-10 (+1.2 ps at FF) and missed by 3.4 ps in so-top-9.
-* Flat timing across both levels misses setup by 78.7 ps at SS and hold by
-  5.3 ps at FF (``check-flat`` in ms-3). Shift mode cannot be timed flat,
-  and sign-off times it at each level.
+* The top misses setup at SS by 23.9 ps on 29 endpoints inside the
+  trajectory interpolator and the merge, where capture registers are clocked
+  up to 115 ps before their launch registers. Hold is met (+2.5 ps at FF).
+* Five port registers stand up to 60.3 ps from the mean clock arrival at SS,
+  against 50 ps.
+* One tie net of the reset synchronizers has 0.607 ns of slew. The placement
+  stage now gives each tie load a cell of its own, which has not been routed.
+* Flat timing misses setup by 23.9 ps at SS, hold by 16.8 ps at FF from
+  ``veh_valid``, and hold in shift by up to 49.2 ps at FF on chain inputs into
+  the partitions, which each level's own sign-off meets (``check-flat`` in
+  ms-5).
 * The flat insertion delay at SS and the skew at every corner miss, as
   given under Clocks.
-* Two port registers stand up to 65.9 ps from the mean clock arrival at SS,
-  against 50 ps (so-top-10).
-* The partition has 14 scan-enable pins at FF over the slew limit, 0.330 ns
-  against 0.32 ns (so-part-10). The routing stage now splits large
-  scan-enable nets, which has not been routed on the partition.
-* ms-3's top netlist carries the chain reorder fault that moved the ring
-  handshake's synchronizer onto a ring frame flop, so ring accesses fail
-  on it (so-top-9). Its views must not be delivered. The fix passes on top2
-  (so-top-10).
-* The idle and partial-load power ratios were not measured in ms-3. The last
-  measure, on an earlier netlist, was 5.2% and 35.0% (so-top-8).
-* The top's sign-off fails its levels check until the partition passes, and
-  runs/signoff.csv has no row for the top.
-* The lengths of chains 16 to 19 and the insertion delay of ``ring_clk`` are
-  in no run record.
+* ``runs/signoff.csv`` has no row for the top.
+* The lengths of chains 16 to 19 are in no run record.
+
+Views from ms-3 must not be delivered, since its top netlist carries the
+chain reorder fault (so-top-9).
