@@ -105,9 +105,14 @@ so-top-11, the top's sign-off in the second run::
 * Passed: bench 16 of 16, gatesim 24 of 24, coverage, mutants, equiv, rtl,
   crossings, DRC (0), LVS, power 196.2 mW, IR 1.30%, routing, grid, macros.
 
+The second run took 9,234 s (2 h 34 min) and ended with status 2, since the
+top's sign-off and ``check-flat`` fail. ``make handoff`` then wrote all 24
+views of both levels with their manifest (commit a71890b).
+
 Project checks in ms-5: reset_x, utilization (52.87%), clock gates (98.4%),
-SLVT (6.5% and 6.9%), scan shift of 20 chains and combined IR (2.170% at 1.25
-times load) pass. Flat timing fails:
+SLVT (6.5% and 6.9%), scan shift of 20 chains, combined IR (2.170% at 1.25
+times load) and the power ratios (standard cells 5.5% of full load in idle,
+35.4% at partial load) pass. Flat timing fails:
 
 .. list-table::
    :header-rows: 1
