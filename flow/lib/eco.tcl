@@ -172,7 +172,13 @@ foreach gate [$db_block getInsts] {
 # against 522 to 616 ps for the top's own (so-top-3). The partition's own final timing, with a
 # BUFx4 on its clock port much like the top's drive, gives 302 to 387 ps and is taken instead.
 # Each chain in front of a partition gate loses buffers while the partition's mean register
-# arrival stays above the top's.
+# arrival stays after the top's. A partition whose registers then come more than one step before
+# the top's gets a BUFx4 on its clock pin for each whole step. Either way a partition ends at
+# most one step before the top's mean and never after it, because its registers spread less
+# than the top's and the top's latest register then sets the flat insertion delay. In ms-6c the
+# partitions' registers sat 12 to 34 ps before the top's at SS, and u_part3's earliest set the
+# flat skew (flat7-s12). Only the first round moves them, since the leaf balance below then
+# brings the top's registers to the partitions.
 proc sta_pin {pin} {
   return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
 }
@@ -199,9 +205,15 @@ proc net_driver {net} {
 set report [open build/prp_part/reports/final_[string tolower [lindex $corners 0]].rpt]
 set text [read $report]
 close $report
-regexp {clock_latency_min_ps\s+([0-9.]+)} $text -> part_low
-regexp {clock_latency_max_ps\s+([0-9.]+)} $text -> part_high
-set internal [expr {($part_low + $part_high) / 2.0}]
+# The internal latency is the mean of the partition's registers less the arrival at the first
+# load of its clock port, since its own SDC puts a driver there. Flat timing of ms-6c put the
+# partitions' registers 266 ps after their pins at SS, where the midpoint of the range, taken
+# before, gave 290 ps and this figure 268 ps.
+if {![regexp {clock_latency_mean_ps\s+([0-9.]+)} $text -> part_mean]
+    || ![regexp {clock_port_load_ps\s+([0-9.]+)} $text -> port_load]} {
+  error "eco: no clock_latency_mean_ps or clock_port_load_ps in the partition's final report"
+}
+set internal [expr {$part_mean - $port_load}]
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -214,6 +226,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 puts [format "eco: top registers at %.0f ps on average, partition internal latency %.0f ps" $top_mean $internal]
 
+set part_step 20 ;# ps for one routed BUFx4 at SS
 foreach part [$db_block getInsts] {
   if {[[$part getMaster] getName] ne "prp_part"} {
     continue
@@ -244,7 +257,7 @@ foreach part [$db_block getInsts] {
   foreach buffer $chain {
     set delay [expr {[get_property [sta_pin [$buffer findITerm Y]] arrival_max_rise]
       - [get_property [sta_pin [$buffer findITerm A]] arrival_max_rise]}]
-    if {$removed + $delay > $excess} {
+    if {$eco_source ne "route" || $excess - $removed <= 0} {
       break
     }
     set input [[$buffer findITerm A] getNet]
@@ -262,6 +275,14 @@ foreach part [$db_block getInsts] {
   }
   puts [format "eco: %s registers %.0f ps after the top's, %d of %d chain buffers taken out (%.0f ps)" \
     [$part getName] $excess $count [llength $chain] $removed]
+
+  set padding [expr {$eco_source eq "route" ? int(floor(($removed - $excess) / double($part_step))) : 0}]
+  for {set step 0} {$step < $padding} {incr step} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $pin] -buffer_name part_delay
+  }
+  if {$padding > 0} {
+    puts [format "eco: %s clock pin delayed by %d buffers" [$part getName] $padding]
+  }
 }
 
 # LEAF BALANCE

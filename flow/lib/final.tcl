@@ -60,9 +60,22 @@ set ::clock_tree_built 1
 read_sdc constraints/$block.func.sdc
 source flow/lib/report.tcl
 set lines [timing_summary]
-lassign [clock_arrivals] low high
+lassign [clock_arrivals] low high mean
 lappend lines [format "clock_latency_min_ps %.1f" $low]
 lappend lines [format "clock_latency_max_ps %.1f" $high]
+lappend lines [format "clock_latency_mean_ps %.1f" $mean]
+
+# The SDC drives the clock port with a BUFx4 too, which is about 28 ps of the partition's
+# latency at SS. The parent counts its own driver into the pin's arrival, so it takes the
+# partition's latency from the first load of the clock port's net.
+set first_load 1e9
+foreach pin [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {![$pin isOutputSignal]} {
+    set arrival [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+    set first_load [expr {min($first_load, $arrival)}]
+  }
+}
+lappend lines [format "clock_port_load_ps %.1f" $first_load]
 lappend lines [format "clock_skew_ps      %.1f" [expr {$high - $low}]]
 report_paths $build/reports/final_paths_[string tolower $corner].rpt
 write_summary $build/reports/final_[string tolower $corner].rpt $lines

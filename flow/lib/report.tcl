@@ -80,6 +80,8 @@ proc report_placement {folder} {
 proc clock_arrivals {} {
   set low 1e9
   set high -1e9
+  set sum 0.0
+  set count 0
   foreach pin [get_pins -hierarchical */CLK] {
     set inst [get_cells -of_objects $pin]
     if {![string match {*DF*} [get_property $inst ref_name]]} {
@@ -91,15 +93,18 @@ proc clock_arrivals {} {
     }
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
+    set sum [expr {$sum + $arrival}]
+    incr count
   }
-  return [list $low $high]
+  return [list $low $high [expr {$count ? $sum / $count : 0.0}]]
 }
 
 proc report_clock_tree {folder} {
   set lines [timing_summary]
-  lassign [clock_arrivals] low high
+  lassign [clock_arrivals] low high mean
   lappend lines [format "clock_latency_min_ps %.1f" $low]
   lappend lines [format "clock_latency_max_ps %.1f" $high]
+  lappend lines [format "clock_latency_mean_ps %.1f" $mean]
   lappend lines [format "clock_skew_ps      %.1f" [expr {$high - $low}]]
   report_paths $folder/cts_paths.rpt
   sta::redirect_file_begin $folder/cts_skew.rpt

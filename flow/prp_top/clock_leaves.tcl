@@ -79,9 +79,9 @@ foreach gate [$db_block getInsts] {
 # The builder balances gated branches against free ones only coarsely, and the leaf gates add
 # their own delay. In cts-top-5 the top's flops spread from 760 to 900 ps, and hold repair then
 # needed 10,993 buffers that did not fit. Every leaf net of clk, and every partition clock pin
-# with the partition's mean internal latency added, is brought up to the latest leaf by a chain
-# of buffers in front of it, one for every 25 ps. The new cells are legalized and the leaves
-# measured again before each pass, since the chains change the loads above them and
+# with the midpoint of the partition's internal latency added, is brought up to the latest leaf
+# by a chain of buffers in front of it, one for every 25 ps. The new cells are legalized and the
+# leaves measured again before each pass, since the chains change the loads above them and
 # legalization spreads the stacked buffers: measured before legalization, a leaf moved by 80 ps
 # in the repair stage (cts-top-10).
 set ::clock_tree_built 1
@@ -146,7 +146,10 @@ proc clock_leaves {net} {
 # port much like the top's drive, as in the ECO. Its view is written without that driver and
 # gives 135 ps less (193 against 328 ps at SS in ms-3). The tree then put the partitions'
 # registers 129 to 154 ps after the top's (eco-top-12), and repair on global routes ended at
-# -212.0 ps (route-top-6), against -77.3 ps with this figure (grt-top-5).
+# -212.0 ps (route-top-6), against -77.3 ps with this figure (grt-top-5). The midpoint includes
+# the partition's own port driver and lies about 24 ps above what flat timing reads, so the
+# partitions land early here. That keeps their latest registers under the top's latest, and the
+# ECO brings them up to the top's mean on their routed arrival.
 set report [open build/prp_part/reports/final_[string tolower [lindex $corners 0]].rpt]
 set text [read $report]
 close $report
