@@ -341,6 +341,7 @@ proc offset_range {offsets} {
 
 set balance_window 15 ;# ps around the partitions' mean
 set balance_step 20 ;# ps for one routed BUFx4 at SS
+set trim_floor 45 ;# ps, earliest a leaf may fall when a shared buffer goes
 if {$eco_source eq "route"} {
   set part_arrivals {}
   foreach part [$db_block getInsts] {
@@ -355,18 +356,25 @@ if {$eco_source eq "route"} {
     [dict size $offsets] $low $high $balance_target]
 
   # Late leaves
-  # A balance buffer goes only where every leaf below it stays inside the window without it. The
-  # latest leaves go first, so that a shared buffer is counted once.
+  # A balance buffer goes where no leaf below it would come more than 45 ps early without it,
+  # and those that then fall out of the window get delay buffers of their own below. The latest
+  # leaves go first, so that a shared buffer is counted once, and every late leaf is looked at,
+  # since a removal moves the others below it. The walk goes past a region's ungated branch
+  # buffer to the balance chain in front of it, and stops at the landing. The first version
+  # stopped at the first leaf that a removal had brought into the window, and at the ungated
+  # branch buffer, so only 2 buffers came out and leaves up to 41 ps late stayed so (eco-s13a).
+  # This one took out 111, and the latest leaf fell to +36 ps before routing (eco-s13e).
   set removed_buffers 0
   foreach item [lsort -real -decreasing -index 1 [lmap name [dict keys $offsets] {list $name [dict get $offsets $name]}]] {
     set name [lindex $item 0]
     if {[dict get $offsets $name] <= $balance_window} {
-      break
+      continue
     }
     set net [$db_block findNet $name]
     while {[dict get $offsets $name] > $balance_window} {
       set driver [net_driver $net]
-      if {$driver eq "" || [string match clock_* [$driver getName]]} {
+      if {$driver eq "" || ([string match clock_* [$driver getName]]
+          && ![string match clock_free_* [$driver getName]])} {
         break
       }
       set master [[$driver getMaster] getName]
@@ -388,7 +396,7 @@ if {$eco_source eq "route"} {
       set delay [expr {[get_property [sta_pin [$driver findITerm Y]] arrival_max_rise]
         - [get_property [sta_pin [$driver findITerm A]] arrival_max_rise]}]
       set lowest [tcl::mathfunc::min {*}[lmap leaf $below {dict get $offsets $leaf}]]
-      if {$lowest - $delay < -$balance_window} {
+      if {$lowest - $delay < -$trim_floor} {
         break
       }
       set feed [[$driver findITerm A] getNet]
