@@ -163,6 +163,23 @@ foreach gate [$db_block getInsts] {
   puts "eco: gate [$gate getName] with its enable tied high taken out, registers on [$clock getName]"
   odb::dbInst_destroy $gate
   odb::dbNet_destroy $gated
+
+  # Tie cell left without a load
+  set drivers {}
+  set loads 0
+  foreach pin [$enable getITerms] {
+    if {[$pin isOutputSignal]} {
+      lappend drivers [$pin getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach tie $drivers {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $enable
+  }
 }
 
 # PARTITION CLOCK PINS
@@ -511,6 +528,14 @@ dict for {name pins} $slow_pins {
     $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
     $copy setPlacementStatus PLACED
     puts "eco: [llength $pins] clock pins of $name moved to a copy of it for their slew"
+
+    # A leaf whose every pin moved is taken out.
+    set leaf_net [[$leaf findITerm Y] getNet]
+    if {[load_count $leaf_net] == 0} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      puts "eco: $name left without a load and taken out"
+    }
     continue
   } else {
     continue
