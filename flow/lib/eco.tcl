@@ -486,6 +486,7 @@ source flow/lib/useful_skew.tcl
 # one. A leaf driver over 58 ps at the slow corner gets the kit's strongest buffer or gate, and
 # where it has one already, the slow pins get a leaf buffer of their own. The margin covers the
 # new routes (a pin at 68 ps at TT after eco-top-8, under 65 ps at the ECO's SS).
+set slew_group_dbu [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set slow_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -504,30 +505,51 @@ dict for {name pins} $slow_pins {
   } elseif {[string match BUF* $master]} {
     # The slow pins go to a copy of the leaf beside them, driven from the leaf's own input, so
     # that they stay at the leaf's level. A buffer behind the leaf put two stream port registers
-    # 66 ps after the port registers' mean (so-top-10).
+    # 66 ps after the port registers' mean (so-top-10). Pins more than 20 um from a group's first
+    # pin start a group and a copy of their own, because one copy for 13 pins across the east
+    # column drove a 28 ps wire with 86 ps of slew at TT (so-top-16).
     set leaf [$db_block findInst $name]
-    set index 1
-    while {[$db_block findInst ${name}_copy$index] ne "NULL"} {
-      incr index
-    }
-    set copy [odb::dbInst_create $db_block [$leaf getMaster] ${name}_copy$index]
-    set copy_net [odb::dbNet_create $db_block ${name}_copy${index}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    set sum_x 0
-    set sum_y 0
+    set groups {}
     foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
       lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      $iterm disconnect
-      $iterm connect $copy_net
+      set placed 0
+      for {set group 0} {$group < [llength $groups]} {incr group} {
+        lassign [lindex $groups $group 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $slew_group_dbu} {
+          lset groups $group 1 end+1 [list $iterm $x $y]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list [list $iterm $x $y]]]
+      }
     }
-    $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-    $copy setPlacementStatus PLACED
-    puts "eco: [llength $pins] clock pins of $name moved to a copy of it for their slew"
+    foreach group $groups {
+      set members [lindex $group 1]
+      set index 1
+      while {[$db_block findInst ${name}_copy$index] ne "NULL"} {
+        incr index
+      }
+      set copy [odb::dbInst_create $db_block [$leaf getMaster] ${name}_copy$index]
+      set copy_net [odb::dbNet_create $db_block ${name}_copy${index}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+    }
+    puts "eco: [llength $pins] clock pins of $name moved to [llength $groups] copies of it for their slew"
 
     # A leaf whose every pin moved is taken out.
     set leaf_net [[$leaf findITerm Y] getNet]
@@ -553,6 +575,12 @@ set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $scan_ports
 repair_design -slew_margin 20
 set_case_analysis 0 $scan_ports
+
+# Flat timing takes the stream budgets from the register nearest the mean of every register on
+# the die. At FF that one lies 17 ps before the top's own mean, where sign-off of the top takes
+# it, and the stream inputs missed hold by 5.0 ps flat (flat8-s13). Their hold is therefore
+# repaired here against 25 ps less input delay than the SDC gives, and sign-off keeps the SDC.
+set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {veh_valid veh_data* eph_valid eph_data* res_ready}]
 # A second round runs on the first one's routed database, whose extraction shows the clock moves
 # as they were routed. The first round's new routes took back about 35 ps of what it repaired
 # (eco-top-9), so the second repairs to a margin of 15 ps.
