@@ -613,8 +613,9 @@ foreach inst $locked {
 }
 
 # GATE CLOCK ACCESS MOVES
-# Each gate found above moves by one site or more to free sites in its row, which moves its pin
-# by half an M1 pitch against the tracks.
+# Each gate found above moves by an odd number of sites to free sites, which moves its pin by an
+# odd number of half M1 pitches against the tracks. An even number would keep the pin's place on
+# the tracks.
 foreach name $access_moves {
   set gate [$db_block findInst $name]
   if {$gate eq "NULL"} {
@@ -624,46 +625,68 @@ foreach name $access_moves {
   set box [$gate getBBox]
   set x_start [$box xMin]
   set width [expr {[$box xMax] - [$box xMin]}]
-  set row_box ""
-  foreach row [$db_block getRows] {
-    set candidate [$row getBBox]
-    if {[$candidate yMin] == [$box yMin] && [$candidate xMin] <= [$box xMin] && [$box xMax] <= [$candidate xMax]} {
-      set row_box $candidate
-      set site [[$row getSite] getWidth]
-    }
-  }
-  set taken {}
-  foreach inst [$db_block getInsts] {
-    set other [$inst getBBox]
-    if {$inst ne $gate && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]} {
-      lappend taken [list [$other xMin] [$other xMax]]
-    }
-  }
+  set height [expr {[$box yMax] - [$box yMin]}]
+
   # A full row gave no free site within 40 (top2), so the search runs on to 400 sites (22 um),
-  # and a gate with none stays where it is, for the sign-off DRC to judge.
-  set placed 0
-  for {set step 1} {$step <= 400 && !$placed} {incr step} {
-    foreach x [list [expr {[$box xMin] + $step * $site}] [expr {[$box xMin] - $step * $site}]] {
-      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
-        continue
+  # in the gate's row and in the rows two and four above and below, which have its orientation.
+  # In so-top-16 a gate in the north strip found no site in its own row and left a V1.S.2
+  # marker. The nearest place wins, and a gate with none stays, for the sign-off DRC to judge.
+  set best {}
+  foreach rows_away {0 2 -2 4 -4} {
+    set y [expr {[$box yMin] + $rows_away * $height}]
+    set row_box ""
+    foreach row [$db_block getRows] {
+      set candidate [$row getBBox]
+      if {[$candidate yMin] == $y && [$candidate xMin] <= [$box xMin] && [$box xMax] <= [$candidate xMax]} {
+        set row_box $candidate
+        set site [[$row getSite] getWidth]
       }
-      set free 1
-      foreach span $taken {
-        if {[lindex $span 0] < $x + $width && $x < [lindex $span 1]} {
-          set free 0
+    }
+    if {$row_box eq ""} {
+      continue
+    }
+    set taken {}
+    foreach inst [$db_block getInsts] {
+      set other [$inst getBBox]
+      if {$inst ne $gate && [$other yMin] < $y + $height && $y < [$other yMax]} {
+        lappend taken [list [$other xMin] [$other xMax]]
+      }
+    }
+    for {set step 1} {$step <= 400} {incr step 2} {
+      set found ""
+      foreach x [list [expr {[$box xMin] + $step * $site}] [expr {[$box xMin] - $step * $site}]] {
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          if {[lindex $span 0] < $x + $width && $x < [lindex $span 1]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found $x
           break
         }
       }
-      if {$free} {
-        $gate setLocation $x [$box yMin]
-        puts "eco: gate $name moved by [expr {($x - $x_start) / $site}] sites for its CLK access"
-        set placed 1
+      if {$found ne ""} {
+        set distance [expr {abs($found - $x_start) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $found $y $rows_away $site]
+        }
         break
       }
     }
   }
+  set placed [expr {$best ne ""}]
+  if {$placed} {
+    lassign $best distance x y rows_away site
+    $gate setLocation $x $y
+    puts "eco: gate $name moved by [expr {($x - $x_start) / $site}] sites and $rows_away rows for its CLK access"
+  }
   if {!$placed} {
-    puts "eco: WARNING gate $name found no free site within 400 of its place and stays"
+    puts "eco: WARNING gate $name found no free site within 400 of its place in five rows and stays"
   }
 }
 check_placement -verbose
