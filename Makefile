@@ -180,7 +180,8 @@ check-bad-cases:
 SIGNOFF_JOBS ?= 4
 # The top's run comes last and alone, and its DRC deck gains most from more jobs.
 SIGNOFF_TOP_JOBS ?= 12
-# --record renews runs/signoff.csv from the run, and --release applies the release bars.
+# --record renews runs/signoff.csv from the run, and --release applies the release bars. The
+# command takes them only apart, because a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top

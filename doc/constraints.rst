@@ -90,6 +90,12 @@ The stream budgets are the specification's and count from the mean arrival
 of ``clk`` at the registers (``at_mean_arrival clk``). The ring and scan
 budgets count from the clock pin.
 
+Flat timing takes that mean over the partitions' registers too, and at FF it
+lies about 17 ps before the top's own mean (flat8-s13). The top's ECO
+therefore repairs the stream inputs' hold against a minimum input delay of
+-25 ps instead of 0. This margin lives in the ECO script only, and the SDC and
+sign-off keep the budget of the table below.
+
 .. list-table::
    :header-rows: 1
 

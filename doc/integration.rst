@@ -167,23 +167,23 @@ load, and 3% for both added at 1.25 times full load (Design review, case 8).
      - value
      - run
    * - static drop, both levels added, 1.25 times load
-     - 2.507% (estimate)
-     - ``check-ir`` in ms-6
+     - 2.337% (estimate)
+     - ``check-ir`` in ms-7
    * - static drop, both levels added, 1.25 times partial load
      - 2.452% (estimate, an upper bound)
      - pir6-s12 on ms-6
    * - static drop of the top at full load
-     - 1.568% (estimate)
-     - so-top-12
+     - 1.433% (estimate)
+     - so-top-17
    * - static drop of a partition at full load
      - 0.437% (estimate)
-     - so-part-13
+     - so-part-14
    * - power at full load, whole block
-     - 199.6 mW
-     - so-top-12
+     - 199.2 mW
+     - so-top-17
    * - power at full load, one partition
      - 42.1 mW
-     - so-part-13
+     - so-part-14
 
 The drop figures are estimates, because the SRAM views are typical only
 (0.7 V, 25 C), and so is the SRAM share of the power. The power at idle and
@@ -216,30 +216,31 @@ The flat figures from the ``clk`` pin to the registers of both levels are:
      - skew (ps)
      - run
    * - SS
-     - 599.8
-     - 101.8 (miss)
-     - flat6-s12 on ms-6
+     - 595.2
+     - 81.7
+     - ``check-flat`` in ms-7
    * - TT
-     - 476.8
-     - 87.3
-     - flat6-s12 on ms-6
+     - 472.5
+     - 82.8
+     - ``check-flat`` in ms-7
    * - FF
-     - 407.9
-     - 87.3
-     - flat6-s12 on ms-6
+     - 403.7
+     - 83.1
+     - ``check-flat`` in ms-7
 
 The block's targets are 600 ps of insertion delay and 100 ps of skew at every
-corner. The skew at SS misses by 1.8 ps. The top's sign-off puts the
-``ring_clk`` arrival at its registers at 280.1 ps at SS (so-top-12).
+corner. The top's sign-off puts the ``ring_clk`` arrival at its registers at
+280.2 ps at SS (so-top-17).
 
 The stream budgets below count from the mean clock arrival at the block's
 registers, not from the pin. A chip register that talks to the block must
 therefore be clocked with about the block's insertion delay, or the
 difference comes out of the budget. The port registers must stand within
-50 ps of the mean. so-top-12 found all 666 within it, the worst at 23.1 ps at
-SS and 30.2 ps at FF. Note that flat timing takes the mean over the
-partitions' registers too, which lie 20 to 40 ps before the top's, and there
-the stream inputs miss hold by 14.0 ps at FF (flat6-s12).
+50 ps of the mean. so-top-17 found all 666 within it, the worst at 37.9 ps at
+SS and 34.1 ps at FF. Flat timing takes the mean over the partitions'
+registers too. At FF that mean lies about 17 ps before the top's own, so the
+top's ECO repairs the stream inputs' hold with 25 ps of margin, and flat hold
+is met (+5.1 ps at FF in ms-7).
 
 Resets
 ------
@@ -460,36 +461,33 @@ step in the same way.
        nearest the mean clock arrival as the reference pin of the stream
        budgets. Without that helper, the reference must be set by hand.
 
-DRC and LVS were clean at both levels in so-part-12 and so-top-11. Neither
-level has been checked with real SRAM layouts.
+DRC and LVS were clean at both levels in so-part-14 and so-top-17. The DRC
+deck ran on the windows that the command draws, 63 of the partition's 315
+and 308 of the top's 1,536. Neither level has been checked with real SRAM
+layouts.
 
 Open items
 ----------
 
-Both levels pass sign-off: the partition in ms-6 (so-part-13, commit
-6b35180) and the top in ms-6c (so-top-15), which took ms-6's stages up to the
-second ECO round and added the threshold swap of 7a78f18. No ``make signoff``
-has run from a clean clone of the landed commit. The design is not signed off
-as a whole, because flat timing across the levels misses two targets:
+Both levels pass sign-off in ms-7, a ``make signoff`` run from a clean clone
+whose stages all ran with the content of a6b9213: the partition in
+so-part-14 and the top in so-top-17. Flat timing and every project check pass
+on its outputs, and ``make handoff`` wrote all 24 files with their manifest
+from its final databases. Open items:
 
-* The flat skew at SS is 101.8 ps against 100 ps, from ``u_part3``'s earliest
-  register (498.0 ps) to the top's latest (599.8 ps). The insertion delay
-  meets 600 ps at every corner.
-* In flat timing the stream inputs miss hold by 12.7 ps at FF, because the
-  reference register nearest the mean arrival of all registers lies inside a
-  partition, about 50 ps before the top's own mean. The top's sign-off, which
-  takes the top's registers alone, meets it.
-
-Both come from the top's registers standing 20 to 40 ps after the
-partitions' at every corner (Keila-PRP specification, section Clocks and
-resets). Further items:
-
-* Four tie cells of clock gates that the ECO took out, and one leaf buffer
-  whose loads moved to its copy, are left without a load in the top.
-* The lengths of chains 16 to 19 are in no run record.
-* ms-6's hand-off views were written before the threshold swap and do not
-  match the top's signed-off database. ``make handoff`` ran again in ms-6c
-  after the swap and wrote all 24 files with their manifest.
+* No release run has been made. The command takes ``--record`` and
+  ``--release`` only apart, and the release compares its figures with the
+  record that so-part-14 and so-top-17 wrote.
+* ms-7 is not a single uninterrupted run. The top's ECO script changed during
+  it, each level's sign-off ran again by its own target with ``--record``,
+  and the checks and hand-off views ran by their own targets after that
+  (``runs/signoff-7.rst``).
+* The chains have 2,587 or 2,588 flops in each partition (chains 0 to 15),
+  2,086 or 2,087 at the top on ``clk`` (chains 16 to 18) and 87 on
+  ``ring_clk`` (chain 19), from the scan check of ms-7.
+* One gate copy in the north strip was moved 155 sites and 4 rows from its
+  group for its CLK access, since its row was full. Its registers meet timing
+  in so-top-17.
 
 Views from ms-3 must not be delivered, since its top netlist carries the
 chain reorder fault (so-top-9).

@@ -470,10 +470,10 @@ rather than by the tree builder:
 * The gates that synthesis infers from register enables are copied once for
   every group of up to 16 of their registers. Each copy (ICGx8DC) stands
   among its group and drives it directly.
-* Every leaf, and each partition's clock pin with the partition's mean
-  internal latency added, is then balanced to the latest leaf with buffer
-  chains. The internal latency is taken from the partition's own final
-  timing, with a BUFx4 on its clock port.
+* Every leaf, and each partition's clock pin with the partition's internal
+  latency added, is then balanced to the latest leaf with buffer chains. The
+  internal latency is taken from the partition's own final timing, with a
+  BUFx4 on its clock port.
 
 At both levels the SRAMs' clock pins are left out of the tree builder's run.
 Each is then driven by a leaf buffer of its own, fed from the input of the leaf
@@ -521,22 +521,35 @@ latest register. Every partition pin and every top leaf is balanced to the
 latest leaf at the tree stage, and again to the partitions' mean in the
 first ECO round.
 
-Both balances take a partition's internal latency as the midpoint of the
+The tree stage takes a partition's internal latency as the midpoint of the
 minimum and maximum of its own final timing (290 ps at SS with derates in
-ms-6). Most of its registers sit near the minimum, and their mean is about
-253 ps, so the top's registers land 20 to 40 ps after the partitions' at
-every corner. That offset and ``u_part3``'s early pin make the flat skew
-101.8 ps at SS. The next step is to balance to the partition's mean register
-arrival and to pad an early partition pin as well as trim a late one.
+ms-6). That figure counts the BUFx4 that the partition's constraints put on
+its clock port, about 28 ps, while flat timing reads 266 ps from the pin to
+the mean of the partition's registers. The partitions therefore leave the tree
+stage early, which keeps their latest registers under the top's latest.
 
 Routed, the top's leaves no longer match the tree stage's estimate: in ms-5
 they spread from 589 to 696 ps at SS against 633 to 681 ps before routing,
 with the east column's leaves about 40 ps early. The first ECO round therefore
-measures every leaf of the top's registers on the extraction and brings it
-within 15 ps of the partitions' register arrival as the flow takes it (pin
-arrival plus the midpoint above). An early leaf gets a
-BUFx4 in front of its driver for every 20 ps, and a late one loses the
-balance buffers above it where no other leaf below them would end early.
+measures on the extraction, in this order:
+
+* A partition's latency is taken as the mean of its registers less the
+  arrival at the first load of its clock port (268 ps at SS). Each partition
+  is brought to within one 20 ps step before the top's mean register arrival,
+  by taking out balance buffers in front of its gate or by BUFx4 cells on its
+  clock pin. It is never brought after the top's mean, because its registers
+  spread less than the top's and the top's latest register then stays the
+  latest of the die.
+* Every leaf of the top's registers is brought within 15 ps of the
+  partitions' mean. A late leaf loses balance buffers above it, up to its
+  region's landing, wherever no leaf below them would come more than 45 ps
+  early. An early leaf then gets a BUFx4 in front of its driver for every
+  20 ps.
+
+In ms-7 this put the partitions 5 ps before to 5 ps after the top's mean at
+the start of the second round, and flat timing read 595.2 ps of insertion
+delay and 81.7 ps of skew at SS (472.5 and 82.8 ps at TT, 403.7 and 83.1 ps
+at FF), against 599.8 and 101.8 ps at SS in ms-6c. The table above is ms-6's.
 
 The top's leaves that still stand apart after that balance are used for
 setup in the ECO stage. A register that launches a failing path

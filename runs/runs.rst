@@ -1458,3 +1458,72 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 0 (sign-off DRC)
      - 6,785.6
      - ``signoff-6.rst``
+   * - eco-s13a
+     - prp_top, first ECO round with the partitions' mean latency less their
+       port driver, on a copy of ms-6's routed top, three threads, stopped
+       in detailed routing
+     - leaf balance: 2 buffers out, leaves -26 to +41 ps around the
+       partitions' mean before routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-7.rst``
+   * - eco-s13e
+     - prp_top, first ECO round up to the leaf balance, with every late leaf
+       walked, on a copy of ms-6's routed top
+     - leaf balance: 111 buffers out, leaves -33 to +36 ps before routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-7.rst``
+   * - so-part-14
+     - prp_part, sign-off in ms-7 (c340d07), ``--record``
+     - SIGNOFF PASS, 27 passed
+     - +4.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,441.8 (cells), 52.60% utilization
+     - ``signoff-7.rst``
+   * - ms-7 top, first pass
+     - prp_top, ``make signoff`` stages in ms-7 (ac22a90 from the ECO on),
+       twelve threads
+     - final: -30.5 ps before the second ECO round, -25.9 ps before the
+       threshold swap, +11.6 ps at the end
+     - +11.6
+     - 0
+     - +24.3 (SS)
+     - 0
+     - 0
+     - 6,767.6
+     - ``signoff-7.rst``
+   * - so-top-16
+     - prp_top, sign-off of ms-7's first pass, ``--record``
+     - SIGNOFF FAIL: hold -2.3 ps at FF (2 endpoints), clock pin slew
+       86.2 ps at TT (6 pins), one V1.S.2 marker
+     - +11.6
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 1 (sign-off DRC)
+     - 6,767.6
+     - ``signoff-7.rst``
+   * - flat8-s13
+     - both, ``scripts/flat_timing.sh`` on ms-7's first-pass top netlist and
+       SS extraction with so-part-14's partition, three threads
+     - FAIL: hold -5.0 ps at FF; skew 81.2, 79.3 and 82.6 ps, insertion
+       594.7, 469.0 and 403.4 ps at SS, TT and FF
+     - +9.4
+     -
+     - -5.0 (FF)
+     -
+     -
+     -
+     - ``signoff-7.rst``
