@@ -1527,3 +1527,36 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-7.rst``
+   * - ms-7 top, second pass
+     - prp_top, both ECO rounds again with a6b9213, then the swaps, final
+       and GDS
+     - final: -22.5 ps before the second ECO round, -25.3 ps before the
+       threshold swap, +13.5 ps at the end
+     - +13.5
+     - 0
+     - +22.3 (SS)
+     - 0
+     - 0
+     - 6,772
+     - ``signoff-7.rst``
+   * - so-top-17
+     - prp_top, sign-off of ms-7's second pass, ``--record``
+     - SIGNOFF PASS, 29 passed
+     - +13.5
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 6,772
+     - ``signoff-7.rst``
+   * - check-flat in ms-7
+     - both, ``make check-flat`` on so-part-14 and so-top-17
+     - func at every corner met: skew 81.7, 82.8 and 83.1 ps, insertion
+       595.2, 472.5 and 403.7 ps at SS, TT and FF
+     - +9.4
+     -
+     - +5.1 (FF)
+     -
+     -
+     -
+     - ``signoff-7.rst``
