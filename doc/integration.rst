@@ -240,7 +240,7 @@ difference comes out of the budget. The port registers must stand within
 SS and 34.1 ps at FF. Flat timing takes the mean over the partitions'
 registers too. At FF that mean lies about 17 ps before the top's own, so the
 top's ECO repairs the stream inputs' hold with 25 ps of margin, and flat hold
-is met (+5.1 ps at FF in ms-7).
+is met (+5.1 ps at FF in ms-7, +1.6 ps in shift).
 
 Resets
 ------

@@ -1551,11 +1551,11 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - ``signoff-7.rst``
    * - check-flat in ms-7
      - both, ``make check-flat`` on so-part-14 and so-top-17
-     - func at every corner met: skew 81.7, 82.8 and 83.1 ps, insertion
-       595.2, 472.5 and 403.7 ps at SS, TT and FF
+     - PASS in both modes at every corner: skew 81.7, 82.8 and 83.1 ps,
+       insertion 595.2, 472.5 and 403.7 ps at SS, TT and FF
      - +9.4
      -
-     - +5.1 (FF)
+     - +1.6 (FF, shift)
      -
      -
      -

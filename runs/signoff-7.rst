@@ -271,6 +271,10 @@ Flat timing by ``make check-flat`` on so-part-14 and so-top-17:
      - 403.7
      - 83.1
 
+In shift mode flat hold is +11.0, +10.3 and +1.6 ps at SS, TT and FF, and
+setup +291.8 ps at SS. The FF shift figure is the thinnest margin of the
+run, on a chain input into a partition.
+
 The other checks of ms-7 (``make check-clock-gates check-vt
 check-utilization check-reset-x check-scan``, then ``check-ir``): 98.4% of
 flops behind clock gates, SLVT 5.7% of the partition's cells and 8.5% of the
