@@ -170,8 +170,8 @@ load, and 3% for both added at 1.25 times full load (Design review, case 8).
      - 2.337% (estimate)
      - ``check-ir`` in ms-7
    * - static drop, both levels added, 1.25 times partial load
-     - 2.452% (estimate, an upper bound)
-     - pir6-s12 on ms-6
+     - 2.282% (estimate, an upper bound)
+     - ``check-power`` in ms-7
    * - static drop of the top at full load
      - 1.433% (estimate)
      - so-top-17

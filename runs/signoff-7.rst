@@ -280,8 +280,11 @@ check-utilization check-reset-x check-scan``, then ``check-ir``): 98.4% of
 flops behind clock gates, SLVT 5.7% of the partition's cells and 8.5% of the
 top's, partition utilization 52.60%, no control output unknown after reset,
 all 20 chains shift (2,587 or 2,588 flops in each partition chain, 2,086 or
-2,087 in chains 16 to 18, 87 in chain 19), and 2.337% of combined drop at
-1.25 times load. ``make handoff`` wrote 24 files. The top's final database has
+2,087 in chains 16 to 18, 87 in chain 19), 2.337% of combined drop at
+1.25 times load, and by ``make check-power`` 5.2% of full-load cell power
+in idle and 35.4% at partial load (of 69.1 mW), with 2.282% of combined drop
+at 1.25 times partial load. Every check passed. ``make handoff`` wrote 24
+files. The top's final database has
 no cell without a load.
 
 Stage times of ms-7, in seconds:
