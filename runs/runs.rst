@@ -1560,3 +1560,77 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-7.rst``
+   * - so-part-15
+     - prp_part, ``--release`` in ms-7's clone at ff2b5ea
+     - SIGNOFF PASS, 28 passed
+     - +4.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,442
+     - ``signoff-8.rst``
+   * - so-top-18
+     - prp_top, ``--release`` in ms-7's clone, beside so-part-15
+     - SIGNOFF FAIL on levels and record: the partition's sign-off folder
+       was emptied by so-part-15 while this run read it
+     - +13.5
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 6,772
+     - ``signoff-8.rst``
+   * - so-top-19
+     - prp_top, ``--release`` in ms-7's clone after so-part-15
+     - SIGNOFF PASS, 30 passed
+     - +13.5
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 6,772
+     - ``signoff-8.rst``
+   * - ms-8
+     - both, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+       ff2b5ea (release 1.0), twelve threads
+     - exit status 0 after 12,461 s: both levels SIGNOFF PASS, every
+       project check passed, 24 hand-off views
+     - +4.0 and +13.5
+     - 0
+     - +4.4 and +7.5 (FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 12,442 and 6,772
+     - ``signoff-8.rst``
+   * - so-part-16
+     - prp_part, sign-off of ms-8, ``--release``
+     - SIGNOFF PASS, 28 passed
+     - +4.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,442
+     - ``signoff-8.rst``
+   * - so-top-20
+     - prp_top, sign-off of ms-8, ``--release``
+     - SIGNOFF PASS, 30 passed
+     - +13.5
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 6,772
+     - ``signoff-8.rst``
+   * - check-flat in ms-8
+     - both, ``make check-flat`` on so-part-16 and so-top-20
+     - PASS in both modes at every corner: skew 81.7, 82.8 and 83.1 ps,
+       insertion 595.2, 472.5 and 403.7 ps at SS, TT and FF
+     - +9.4
+     -
+     - +1.6 (FF, shift)
+     -
+     -
+     -
+     - ``signoff-8.rst``

@@ -314,4 +314,5 @@ Stage times of ms-7, in seconds:
      - 2,106
 
 Not run: a release (``--release``) at either level, and the whole ``make
-signoff`` in one piece.
+signoff`` in one piece. Both were run after this record was written
+(``signoff-8.rst``).
