@@ -5,8 +5,9 @@ Keila-PRP is delivered as the hard block ``prp_top``, 638.496 x 238.680 um in
 ASAP7, timed for 1.0 GHz at SS (0.63 V, 100 C). It contains four instances of
 the hardened partition ``prp_part`` and three SRAMs of its own, and it has its
 own supply grid up to M9 and its own bump array. Every measured figure
-below names the run that gave it, as listed in the run table (Runs). The
-design is not signed off, and the open items are listed at the end.
+below names the run that gave it, as listed in the run table (Runs). This
+is release 1.0 (commit ff2b5ea), signed off at both levels by ms-8, and the
+open items are listed at the end.
 
 Outline and placement
 ---------------------
@@ -168,22 +169,22 @@ load, and 3% for both added at 1.25 times full load (Design review, case 8).
      - run
    * - static drop, both levels added, 1.25 times load
      - 2.337% (estimate)
-     - ``check-ir`` in ms-7
+     - ``check-ir`` in ms-8
    * - static drop, both levels added, 1.25 times partial load
      - 2.282% (estimate, an upper bound)
-     - ``check-power`` in ms-7
+     - ``check-power`` in ms-8
    * - static drop of the top at full load
      - 1.433% (estimate)
-     - so-top-17
+     - so-top-20
    * - static drop of a partition at full load
      - 0.437% (estimate)
-     - so-part-14
+     - so-part-16
    * - power at full load, whole block
      - 199.2 mW
-     - so-top-17
+     - so-top-20
    * - power at full load, one partition
      - 42.1 mW
-     - so-part-14
+     - so-part-16
 
 The drop figures are estimates, because the SRAM views are typical only
 (0.7 V, 25 C), and so is the SRAM share of the power. The power at idle and
@@ -218,29 +219,29 @@ The flat figures from the ``clk`` pin to the registers of both levels are:
    * - SS
      - 595.2
      - 81.7
-     - ``check-flat`` in ms-7
+     - ``check-flat`` in ms-8
    * - TT
      - 472.5
      - 82.8
-     - ``check-flat`` in ms-7
+     - ``check-flat`` in ms-8
    * - FF
      - 403.7
      - 83.1
-     - ``check-flat`` in ms-7
+     - ``check-flat`` in ms-8
 
 The block's targets are 600 ps of insertion delay and 100 ps of skew at every
 corner. The top's sign-off puts the ``ring_clk`` arrival at its registers at
-280.2 ps at SS (so-top-17).
+280.2 ps at SS (so-top-20).
 
 The stream budgets below count from the mean clock arrival at the block's
 registers, not from the pin. A chip register that talks to the block must
 therefore be clocked with about the block's insertion delay, or the
 difference comes out of the budget. The port registers must stand within
-50 ps of the mean. so-top-17 found all 666 within it, the worst at 37.9 ps at
+50 ps of the mean. so-top-20 found all 666 within it, the worst at 37.9 ps at
 SS and 34.1 ps at FF. Flat timing takes the mean over the partitions'
 registers too. At FF that mean lies about 17 ps before the top's own, so the
 top's ECO repairs the stream inputs' hold with 25 ps of margin, and flat hold
-is met (+5.1 ps at FF in ms-7, +1.6 ps in shift).
+is met (+5.1 ps at FF in ms-8, +1.6 ps in shift).
 
 Resets
 ------
@@ -461,7 +462,7 @@ step in the same way.
        nearest the mean clock arrival as the reference pin of the stream
        budgets. Without that helper, the reference must be set by hand.
 
-DRC and LVS were clean at both levels in so-part-14 and so-top-17. The DRC
+DRC and LVS were clean at both levels in so-part-16 and so-top-20. The DRC
 deck ran on the windows that the command draws, 63 of the partition's 315
 and 308 of the top's 1,536. Neither level has been checked with real SRAM
 layouts.
@@ -469,25 +470,26 @@ layouts.
 Open items
 ----------
 
-Both levels pass sign-off in ms-7, a ``make signoff`` run from a clean clone
-whose stages all ran with the content of a6b9213: the partition in
-so-part-14 and the top in so-top-17. Flat timing and every project check pass
-on its outputs, and ``make handoff`` wrote all 24 files with their manifest
-from its final databases. Open items:
+Release 1.0 is commit ff2b5ea. ms-8 ran ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of it: the partition passed
+sign-off with the release bars in so-part-16 and the top in so-top-20, flat
+timing and every project check passed, and ``make handoff`` wrote all 24 files
+with their manifest from its final databases (Runs, section Sign-off 8).
+Open items:
 
-* No release run has been made. The command takes ``--record`` and
-  ``--release`` only apart, and the release compares its figures with the
-  record that so-part-14 and so-top-17 wrote.
-* ms-7 is not a single uninterrupted run. The top's ECO script changed during
-  it, each level's sign-off ran again by its own target with ``--record``,
-  and the checks and hand-off views ran by their own targets after that
-  (``runs/signoff-7.rst``).
+* The DRC deck ran on the windows that the command draws, not on the whole
+  layout, and neither level has been checked with real SRAM layouts.
+* The SRAM timing and power views are typical only, so every path through an
+  SRAM at SS and FF, and every power and drop figure, is an estimate.
 * The chains have 2,587 or 2,588 flops in each partition (chains 0 to 15),
   2,086 or 2,087 at the top on ``clk`` (chains 16 to 18) and 87 on
-  ``ring_clk`` (chain 19), from the scan check of ms-7.
+  ``ring_clk`` (chain 19), from the scan check of ms-8.
 * One gate copy in the north strip was moved 155 sites and 4 rows from its
   group for its CLK access, since its row was full. Its registers meet timing
-  in so-top-17.
+  in so-top-20.
+* The thinnest flat margin is hold in shift at FF, +1.6 ps on ``scan_in[14]``
+  into ``u_part3``, and the block keeps no more for the chip's clock
+  generator than the 10 ps of hold uncertainty in its constraints.
 
 Views from ms-3 must not be delivered, since its top netlist carries the
 chain reorder fault (so-top-9).

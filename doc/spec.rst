@@ -489,29 +489,35 @@ partition only M7 is free. Its enable register stands beside the north
 repeater, at the balanced latency, so the enable has most of a cycle for the
 wire.
 
-Insertion delay at SS without derates, routed (ms-6, flat timing):
+Clock arrivals at SS, routed, from flat timing of ms-8 (the mean of the
+derated early and late arrivals):
 
 .. list-table::
    :header-rows: 1
 
    * - point
      - arrival (ps)
-   * - first trunk buffer's input
-     - 4.9
-   * - last trunk buffer's output, about 520 um east
-     - 202.1
-   * - partition clock pins, after the balance chains and the gates
-     - 290.7 to 311.9
-   * - partition registers (tree of 209 to 264 ps from the pin, mean 241)
-     - 498.0 to 574.4
-   * - region landings (column, east, west, northwest)
-     - 311.3, 336.4, 384.1, 452.4
-   * - region gates
-     - 344.2 to 475.0
-   * - top registers (mean 571.4)
-     - 496.8 to 599.8
+   * - ``u_part0`` registers (mean 546.1)
+     - 513.5 to 568.4
+   * - ``u_part1`` registers (mean 549.5)
+     - 516.9 to 571.7
+   * - ``u_part2`` registers (mean 552.2)
+     - 519.6 to 574.4
+   * - ``u_part3`` registers (mean 554.8)
+     - 522.2 to 577.1
+   * - top registers (mean 557.3)
+     - 529.7 to 595.2
+   * - SRAM clock pins, top and partitions
+     - 494.4 to 510.7, and 550.2 to 571.5
    * - target
      - 600, with 100 of skew
+
+Inside the top, routed in ms-6 without derates, the trunk's first buffer saw
+the clock at 4.9 ps and its last, about 520 um east, drove it out at
+202.1 ps. The partition pins were at 290.7 to 311.9 ps after their balance
+chains and gates, and the region landings at 311.3 ps (column), 336.4 ps
+(east), 384.1 ps (west) and 452.4 ps (northwest). A partition's own tree takes
+209 to 264 ps from its pin.
 
 The trunk costs about 52 ps for each 145 um segment at SS, half of it in the
 BUFx24 and half in the wire and its slew. The top's local trees take 210 to
@@ -549,7 +555,8 @@ measures on the extraction, in this order:
 In ms-7 this put the partitions 5 ps before to 5 ps after the top's mean at
 the start of the second round, and flat timing read 595.2 ps of insertion
 delay and 81.7 ps of skew at SS (472.5 and 82.8 ps at TT, 403.7 and 83.1 ps
-at FF), against 599.8 and 101.8 ps at SS in ms-6c. The table above is ms-6's.
+at FF), against 599.8 and 101.8 ps at SS in ms-6c. ms-8 gave the same
+figures.
 
 The top's leaves that still stand apart after that balance are used for
 setup in the ECO stage. A register that launches a failing path
@@ -609,8 +616,9 @@ every pin annotated. The partition row is one partition. The top's macros
 are its three SRAMs and the four partitions as seen through their views, so
 its total is the whole die's. SRAM power is the stated 4 mW for each enabled
 macro and 0.2 mW for each disabled one, so every total is an estimate. All
-figures are in mW from ms-6 (so-part-13, so-top-12 and ``check-power``,
-written by ``scripts/power_table.py``):
+figures are in mW from ms-8, the run of release 1.0 (so-part-16, so-top-20
+and ``check-power``, written by ``scripts/power_table.py``). The last column
+is the share of the netlist's pins that the bench's activity annotated:
 
 .. list-table::
    :header-rows: 1
@@ -623,6 +631,7 @@ written by ``scripts/power_table.py``):
      - cells total
      - macros
      - total
+     - annotated
    * - prp_part
      - full
      - 3.64
@@ -631,6 +640,7 @@ written by ``scripts/power_table.py``):
      - 14.66
      - 27.41
      - 42.08
+     - 100 %
    * - prp_part
      - partial
      - 3.64
@@ -639,6 +649,7 @@ written by ``scripts/power_table.py``):
      - 14.63
      - 27.41
      - 42.05
+     - 100 %
    * - prp_part
      - idle
      - 0.01
@@ -647,43 +658,47 @@ written by ``scripts/power_table.py``):
      - 0.23
      - 16.52
      - 16.75
+     - 100 %
    * - prp_top
      - full
-     - 7.17
+     - 6.73
      - 2.32
      - 1.34
-     - 10.83
+     - 10.39
      - 188.77
-     - 199.60
+     - 199.17
+     - 100 %
    * - prp_top
      - partial
-     - 7.05
+     - 6.61
      - 2.09
      - 0.44
-     - 9.58
+     - 9.14
      - 188.77
-     - 198.35
+     - 197.91
+     - 100 %
    * - prp_top
      - idle
-     - 1.65
+     - 1.64
      - 0.91
      - 0.14
-     - 2.70
+     - 2.69
      - 180.70
-     - 183.40
+     - 183.38
+     - 100 %
 
 The standard-cell power of the whole die is the top's cells and four
-partitions' cells: 69.5 mW at full load, 24.9 mW at partial load (one
+partitions' cells: 69.1 mW at full load, 24.5 mW at partial load (one
 partition at its partial figure, three at idle) and 3.6 mW in idle, so idle
-is 5.2% and partial load 35.9% of full load. In idle the root gates of all
+is 5.2% and partial load 35.4% of full load. In idle the root gates of all
 four partitions and of the top's datapath are closed, and what remains is
 the ungated branch of the sequencer, the gate enables and the
 synchronizers, and leakage. At partial load the three partitions without
 enabled channels are closed at their root gates, as in idle.
 
-Static IR drop at partial load (pir6-s12 on ms-6, ``check-power``): 1.524% in
-the top at 198.3 mW and 0.437% in a partition at 42.0 mW, 2.452% for both
-added at 1.25 times that load, against 2.507% at full load. It is an upper
+Static IR drop at partial load (``check-power`` in ms-8): 1.388% in the top at
+197.9 mW and 0.437% in a partition at 42.0 mW, 2.282% for both added at
+1.25 times that load, against 2.337% at full load (``check-ir`` in ms-8). It is an upper
 bound rather than a partial-load figure, because the top's sign-off counts
 each partition at the power of its own bench run and every SRAM at the
 specification's 4 mW.
