@@ -217,8 +217,9 @@ must show the fix.
        to the whole 970 ps, with nothing left for the 5% derates on two long,
        separate branches of the tree (about 55 ps at SS).
      - medium
-     - Open. The flat timing check across both levels shows whether the
-       boundary paths close.
+     - Closed. Flat timing across both levels meets setup (+9.4 ps at SS)
+       and hold at every corner in both modes (``check-flat`` in ms-8), with
+       the derates applied on each branch.
      - ``make check-flat``
    * - 25
      - In shift, a chain that starts behind a gate sees its first flop
@@ -242,7 +243,8 @@ must show the fix.
        partition balanced on its mean latency of 212.5 ps reaches 676.5 ps at
        its latest register, 77 ps over the 600 ps target.
      - high
-     - Open. Flat timing of eco-top-5 read 727.3 ps at SS, with the
+     - Closed in ms-8: 595.2 ps at SS (``check-flat``). Flat timing of
+       eco-top-5 read 727.3 ps at SS, with the
        partitions' registers later than the top's. The ECO now balances the
        partition pins against the partition's own timing, which gave
        618.1 ps (eco-top-8). Its useful skew then put delay buffers on
@@ -250,15 +252,19 @@ must show the fix.
        reads 678.4 ps. The step is now bounded by the top's latest register
        before it, and the partition's own mean latency fell from 327 to
        295 ps at SS with its smaller outline and SRAM clock leaves
-       (so-part-7). Neither is timed flat yet. The miss stays in
-       ``signoff/pending``.
+       (so-part-7). The ECO's first round now brings each partition to
+       within one 20 ps step before the top's mean, with the partition's
+       latency taken as its register mean less the port buffer's load
+       (``runs/signoff-7.rst``).
      - ``make check-flat``, latency
    * - 28
      - The partition's view gives 162 to 263 ps inside the partition, 101 ps
        apart, so with the partition balanced on its mean the flat skew
        exceeds 100 ps before the top's own spread is added.
      - high
-     - Open. Flat timing measured a partition's registers over 78 ps at SS
+     - Closed in ms-8: 81.7, 82.8 and 83.1 ps at SS, TT and FF
+       (``check-flat``), with a partition's registers over 54.9 ps at SS.
+       Flat timing measured a partition's registers over 78 ps at SS
        (check-flat on so-top-1 and so-part-3), less than the view's 101 ps,
        whose extremes were not traced. The flat skew was 204.9 ps at SS on
        eco-top-5, mostly the offset between the partitions and the top of
