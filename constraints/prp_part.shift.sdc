@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set bus_inputs [get_ports {rst_n down_valid down_op* down_addr* down_data* up_credit bist_start}]
-set_input_delay {*}$outside -max 800 $bus_inputs
+set_input_delay {*}$outside -max 700 $bus_inputs
 set_input_delay {*}$outside -min 0 $bus_inputs
 
 set bus_outputs [get_ports {down_wr_credit down_atm_credit up_valid up_data* up_chan* up_elem* up_rate_valid up_last up_busy up_bank_busy* bist_done bist_fail*}]

@@ -69,7 +69,7 @@
       "+test=ring",
       "+test=restart",
       "+test=mbist",
-      "+test=fewchan",
+      "+test=live",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both"

@@ -14,11 +14,12 @@ module prp_atm (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         epoch_ready,
 
-  input  logic         pass_start,
+  input  logic         pass_fix,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  pass_epoch,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]  pass_enable,
+  output logic         pass_room,
 
   output logic         atm_valid,
   output logic [1:0]   atm_part,
@@ -43,8 +44,8 @@ module prp_atm (
   localparam int OUT_SIZE = 4;
 
   // PASS QUEUE
-  // One pass may wait here while the previous one is still being picked,
-  // since a pass never starts before the one two back has finished.
+  // One pass may wait here while the previous one is still being picked.
+  // The sequencer fixes a pass only while this place is free.
   logic        next_valid;
   logic [27:0] next_epoch;              // epoch bits 51:24
   logic [63:0] next_enable;
@@ -56,14 +57,14 @@ module prp_atm (
   always_ff @(posedge clk) begin
     if (!rst_n)
       next_valid <= 1'b0;
-    else if (pass_start)
+    else if (pass_fix)
       next_valid <= 1'b1;
     else if (load_pass)
       next_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (pass_fix) begin
       next_epoch  <= pass_epoch[51:24];
       next_enable <= pass_enable;
     end
@@ -94,6 +95,7 @@ module prp_atm (
     end
   end
 
+  assign pass_room  = !next_valid;
   assign load_pass  = next_valid && !picking && queue_count == '0;
   assign queue_push = picking && found && queue_count != 3'(GROUP) && !launch;
 

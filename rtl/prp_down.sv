@@ -1,6 +1,6 @@
 // Down bus from the top units to the partitions, with credits.
 module prp_down
-  import prp_pkg::PARTS, prp_pkg::OP_PASS, prp_pkg::OP_ATMOS;
+  import prp_pkg::PARTS, prp_pkg::OP_PASS, prp_pkg::OP_ATMOS, prp_pkg::ATM_DEPTH;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,13 +39,13 @@ module prp_down
   output logic         busy
 );
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 4;              // partition write buffer
 
   // CREDIT COUNTERS
   logic [3:0] wr_credit_q;
   logic [3:0] atm_credit_q;
   logic [2:0] wr_credits  [PARTS];
-  logic [2:0] atm_credits [PARTS];
+  logic [3:0] atm_credits [PARTS];
   logic [3:0] wr_send;
   logic [3:0] atm_send;
 
@@ -63,12 +63,12 @@ module prp_down
     if (!rst_n) begin
       for (int part = 0; part < PARTS; part++) begin
         wr_credits[part]  <= 3'(CREDITS);
-        atm_credits[part] <= 3'(CREDITS);
+        atm_credits[part] <= 4'(ATM_DEPTH);
       end
     end else begin
       for (int part = 0; part < PARTS; part++) begin
         wr_credits[part]  <= wr_credits[part] + {2'd0, wr_credit_q[part]} - {2'd0, wr_send[part]};
-        atm_credits[part] <= atm_credits[part] + {2'd0, atm_credit_q[part]} - {2'd0, atm_send[part]};
+        atm_credits[part] <= atm_credits[part] + {3'd0, atm_credit_q[part]} - {3'd0, atm_send[part]};
       end
     end
   end

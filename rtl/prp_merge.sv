@@ -11,6 +11,7 @@ module prp_merge (
   output logic [3:0]   up_credit,
   input  logic         pass_push,
   input  logic [3:0]   pass_parts,
+  output logic         pass_room,
   output logic         res_valid,
   output logic [127:0] res_data,
   output logic [5:0]   res_chan,
@@ -140,6 +141,10 @@ module prp_merge (
       queue_count <= queue_count + 3'(pass_push) - 3'(queue_pop);
     end
   end
+
+  // The sequencer fixes a pass only with room here, and pushes it at its
+  // start.
+  assign pass_room = queue_count != 3'd4;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -78,6 +78,7 @@ module prp_part
   logic [3:0]                         issue_channel;
   logic                               issue_segment;
   logic                               slot_free;
+  logic                               word_ready;
   logic [STAGES-1:0]                  stage_valid;
   logic [STAGES-1:0][3:0]             stage_channel;
   logic [STAGES-1:0]                  stage_segment;
@@ -136,6 +137,7 @@ module prp_part
     .select_pending     (select_pending),
     .mid_epoch          (mid_epoch),
     .slot_free          (slot_free),
+    .word_ready         (word_ready),
     .rx_load            (rx_load),
     .bank_window        (bank_window),
     .flight_window      (flight_window),
@@ -385,6 +387,9 @@ module prp_part
     .word_addr   (down_addr_q[4:0]),
     .word_data   (down_data_q),
     .credit      (down_atm_credit),
+    .issue       (issue),
+    .issue_channel(issue_channel),
+    .word_ready  (word_ready),
     .take        (correct_valid),
     .take_channel(correct_channel),
     .iono        (iono),

@@ -10,6 +10,10 @@ module prp_part_atm
   input  logic [63:0] word_data,
   output logic        credit,
 
+  input  logic        issue,
+  input  logic [3:0]  issue_channel,
+  output logic        word_ready,
+
   input  logic        take,
   input  logic [3:0]  take_channel,
   output logic [31:0] iono,
@@ -18,14 +22,15 @@ module prp_part_atm
   output logic        busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = ATM_DEPTH;
 
   logic [DEPTH-1:0][63:0] entry_data;
   logic [DEPTH-1:0][3:0]  entry_channel;
   logic [DEPTH-1:0]       entry_changed;
-  logic [1:0]             head;
-  logic [1:0]             tail;
-  logic [2:0]             count;
+  logic [2:0]             head;
+  logic [2:0]             tail;
+  logic [3:0]             count;
+  logic [3:0]             reserved;       // words of issued channels not yet taken
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
@@ -37,19 +42,25 @@ module prp_part_atm
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head   <= '0;
-      tail   <= '0;
-      count  <= '0;
-      credit <= 1'b0;
+      head     <= '0;
+      tail     <= '0;
+      count    <= '0;
+      reserved <= '0;
+      credit   <= 1'b0;
     end else begin
       if (word_valid)
-        tail <= tail + 2'd1;
+        tail <= tail + 3'd1;
       if (take)
-        head <= head + 2'd1;
-      count  <= count + 3'(word_valid) - 3'(take);
-      credit <= take;
+        head <= head + 3'd1;
+      count    <= count + 4'(word_valid) - 4'(take);
+      reserved <= reserved + 4'(issue) - 4'(take);
+      credit   <= take;
     end
   end
+
+  // A channel issues only once its word is here, so the correction, which
+  // cannot wait, always finds it at the head.
+  assign word_ready = count > reserved;
 
   assign iono    = entry_data[head][31:0];
   assign tropo   = entry_data[head][63:32];
@@ -58,11 +69,17 @@ module prp_part_atm
 
   // CHECKS
   // The top sends one word per enabled channel in slot order, so the word
-  // of the channel under correction must be at the head.
+  // of an issued channel follows those of the channels still in flight.
+  logic [2:0] issue_entry;
+
+  assign issue_entry = head + reserved[2:0];
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(word_valid && count == 3'(DEPTH)));
-      assert (!take || count != '0);
+      assert (!(word_valid && count == 4'(DEPTH)));
+      assert (!issue || word_ready);
+      assert (!issue || entry_channel[issue_entry] == issue_channel);
+      assert (!take || reserved != '0);
       assert (!take || entry_channel[head] == take_channel);
     end
   end

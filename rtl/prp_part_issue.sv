@@ -12,6 +12,7 @@ module prp_part_issue
   input  logic [CHANNELS-1:0]                 select_pending,
   input  logic [CHANNELS-1:0][1:0][27:0]      mid_epoch,
   input  logic                                slot_free,
+  input  logic                                word_ready,
   input  logic                                rx_load,
   input  logic [STAGES-1:0]                   bank_window,
   input  logic [STAGES-1:0]                   flight_window,
@@ -187,11 +188,12 @@ module prp_part_issue
   // Channels issue on a grid of one per period, so that the static schedule
   // holds between every pair in flight. With nothing in flight the grid is
   // restarted at the issue, to avoid waiting for the next period boundary.
+  // A channel also needs its result slot and its atmosphere word.
   logic idle;
   logic advance;
 
   assign idle    = stage_valid == '0;
-  assign issue   = candidate_valid && slot_free && (phase == 6'(PERIOD - 1) || idle);
+  assign issue   = candidate_valid && slot_free && word_ready && (phase == 6'(PERIOD - 1) || idle);
   assign advance = phase == 6'(PERIOD - 1) || issue;
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,11 @@ package prp_pkg;
   localparam int PARTS    = 4;
   localparam int CHANNELS = 16;            // per partition
 
+  // Atmosphere FIFO of a partition. It holds the words of the channels in
+  // flight and of the next ones to issue, so that a full-load pass never
+  // waits for a word.
+  localparam int ATM_DEPTH = 8;
+
   // DOWN-BUS OPERATIONS
   localparam logic [2:0] OP_ORBIT  = 3'd1;
   localparam logic [2:0] OP_CLOCK  = 3'd2;

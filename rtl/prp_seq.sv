@@ -32,10 +32,14 @@ module prp_seq
   input  logic        down_busy,
   input  logic        merge_busy,
   input  logic [3:0]  down_pending,
+  input  logic        atm_room,
+  input  logic        merge_room,
 
   output logic        pos_req,
   output logic [63:0] pos_epoch,
   output logic [1:0]  pos_elem,
+  output logic        pos_cancel,
+  output logic        pos_commit,
   input  logic        pos_pending,
   input  logic        pos_valid,
   input  logic [39:0] pos_x,
@@ -48,7 +52,7 @@ module prp_seq
   output logic [63:0] hdr_data,
   output logic [63:0] hdr_enable,
 
-  output logic        pass_start,
+  output logic        pass_fix,
   output logic [63:0] pass_epoch,
   output logic [63:0] pass_enable,
   output logic        pass_push,
@@ -69,9 +73,11 @@ module prp_seq
 
   // Preparation of a pass starts this many cycles before the issue window of
   // the previous pass ends, which covers the epoch add and a position request
-  // that pops a few samples.
-  localparam int PREP_LEAD   = 64;
-  localparam int FIELDS_LEAD = 6;
+  // that pops a few samples. The pass is fixed FIX_LEAD cycles before its
+  // start, so that the atmosphere words of its first channels reach the
+  // partitions before they issue.
+  localparam int PREP_LEAD   = 160;
+  localparam int FIX_LEAD    = 64;
   localparam int KEEP_CYCLES = 7;
   localparam int RESET_TAIL  = 7;
   localparam int BIST_GUARD  = 15;
@@ -98,6 +104,8 @@ module prp_seq
   logic [3:0] up_valid_q;
   logic [3:0] up_credit_q;
   logic [4:0] engine_done_q;
+  logic       atm_room_q;
+  logic       merge_room_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,6 +118,8 @@ module prp_seq
       up_valid_q    <= '0;
       up_credit_q   <= '0;
       engine_done_q <= '0;
+      atm_room_q    <= 1'b0;
+      merge_room_q  <= 1'b0;
     end else begin
       run_q         <= run;
       flush_q       <= flush && !run;
@@ -120,6 +130,8 @@ module prp_seq
       up_valid_q    <= up_valid;
       up_credit_q   <= up_credit;
       engine_done_q <= bist_engine_done;
+      atm_room_q    <= atm_room;
+      merge_room_q  <= merge_room;
     end
   end
 
@@ -266,12 +278,15 @@ module prp_seq
   end
 
   // PASS STATE MACHINE
-  // A write to INTERVAL, CTRL or ENABLE that lands while a pass waits for its
-  // start sends the preparation round again, so that the write applies to
-  // that pass.
+  // A write to INTERVAL, CTRL or ENABLE that lands before a pass is fixed
+  // cancels its position request and sends the preparation round again, so
+  // that the write applies to that pass. The trajectory buffer then gives
+  // back the samples that the request took.
   logic       config_changed;
   logic       banks_free;
   logic       clocks_ready;
+  logic       fix_now;
+  logic       cancel_now;
   logic [2:0] field;
 
   always_comb begin
@@ -286,6 +301,13 @@ module prp_seq
                           || enable != cfg_enable;
 
   assign clocks_ready = top_clock_on && (cfg_parts & ~part_clock_on) == 4'd0;
+
+  // The evaluator holds one pass besides the one it works on, and the merge
+  // four, so a pass is fixed only when both have room for it.
+  assign fix_now = state == WAIT && run_q && !config_changed && window_left <= 11'(FIX_LEAD)
+                   && banks_free && clocks_ready && atm_room_q && merge_room_q;
+
+  assign cancel_now = (state == POSITION || state == WAIT) && run_q && config_changed;
 
   always_comb begin
     start_now = 1'b0;
@@ -310,15 +332,15 @@ module prp_seq
         PREP_REQ:
           state <= POSITION;
         POSITION: begin
-          if (!run_q)
+          if (!run_q || cancel_now)
             state <= IDLE;
           else if (pos_valid)
             state <= WAIT;
         end
         WAIT: begin
-          if (!run_q || config_changed) begin
+          if (!run_q || cancel_now) begin
             state <= IDLE;
-          end else if (window_left <= 11'(FIELDS_LEAD) && banks_free && clocks_ready) begin
+          end else if (fix_now) begin
             state <= SEND;
             field <= cfg_parts == 4'd0 ? 3'd5 : 3'd0;
           end
@@ -337,17 +359,22 @@ module prp_seq
 
   // POSITION REQUEST
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pos_req <= 1'b0;
-    else
-      pos_req <= state == PREP_HIGH;
+    if (!rst_n) begin
+      pos_req    <= 1'b0;
+      pos_cancel <= 1'b0;
+      pos_commit <= 1'b0;
+    end else begin
+      pos_req    <= state == PREP_HIGH;
+      pos_cancel <= cancel_now;
+      pos_commit <= fix_now;
+    end
   end
 
   assign pos_epoch = cfg_epoch;
   assign pos_elem  = cfg_elem;
 
   // PASS WORDS
-  // Fields 0 to 4 go as soon as the bank is free, and field 5 waits for the
+  // Fields 0 to 4 go as soon as the pass is fixed, and field 5 waits for the
   // end of the issue window, so that channel issues stay exactly PERIOD apart
   // across passes. The scales are taken from the registers as their words
   // are sent.
@@ -396,7 +423,7 @@ module prp_seq
   end
 
   // PASS START
-  assign pass_start  = start_now;
+  assign pass_fix    = fix_now;
   assign pass_epoch  = cfg_epoch;
   assign pass_enable = cfg_enable;
   assign pass_push   = start_now && cfg_parts != 4'd0;
@@ -406,13 +433,17 @@ module prp_seq
 
   // MBIST START
   // The start pulse waits until every gate is open, because the engines sit
-  // behind the root gates.
+  // behind the root gates, and until the passes in progress have finished
+  // and their results have left the partitions, because the test clears the
+  // SRAMs that those passes read.
   logic       bist_pending;
   logic [3:0] bist_guard;
   logic [4:0] bist_seen;
   logic       all_clocks_on;
+  logic       passes_done;
 
   assign all_clocks_on = top_clock_on && part_clock_on == 4'hf;
+  assign passes_done   = state == IDLE && !pass_active && !atm_busy && up_busy_q == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -428,7 +459,7 @@ module prp_seq
         bist_pending <= 1'b1;
         bist_running <= 1'b1;
         bist_done    <= 1'b0;
-      end else if (bist_pending && all_clocks_on) begin
+      end else if (bist_pending && all_clocks_on && passes_done) begin
         bist_pending <= 1'b0;
         bist_go      <= 1'b1;
         bist_guard   <= 4'(BIST_GUARD);

@@ -222,10 +222,14 @@ module prp_top (
   logic        down_busy;
   logic        merge_busy;
   logic [3:0]  down_pending;
+  logic        atm_room;
+  logic        merge_room;
 
   logic        pos_req;
   logic [63:0] pos_epoch;
   logic [1:0]  pos_elem;
+  logic        pos_cancel;
+  logic        pos_commit;
   logic        pos_pending;
   logic        pos_valid;
   logic [39:0] pos_x;
@@ -238,7 +242,7 @@ module prp_top (
   logic [63:0] hdr_data;
   logic [63:0] hdr_enable;
 
-  logic        pass_start;
+  logic        pass_fix;
   logic [63:0] pass_epoch;
   logic [63:0] pass_enable;
   logic        pass_push;
@@ -273,9 +277,13 @@ module prp_top (
     .down_busy       (down_busy),
     .merge_busy      (merge_busy),
     .down_pending    (down_pending),
+    .atm_room        (atm_room),
+    .merge_room      (merge_room),
     .pos_req         (pos_req),
     .pos_epoch       (pos_epoch),
     .pos_elem        (pos_elem),
+    .pos_cancel      (pos_cancel),
+    .pos_commit      (pos_commit),
     .pos_pending     (pos_pending),
     .pos_valid       (pos_valid),
     .pos_x           (pos_x),
@@ -286,7 +294,7 @@ module prp_top (
     .hdr_field       (hdr_field),
     .hdr_data        (hdr_data),
     .hdr_enable      (hdr_enable),
-    .pass_start      (pass_start),
+    .pass_fix        (pass_fix),
     .pass_epoch      (pass_epoch),
     .pass_enable     (pass_enable),
     .pass_push       (pass_push),
@@ -323,6 +331,8 @@ module prp_top (
     .pos_req         (pos_req),
     .pos_epoch       (pos_epoch),
     .pos_elem        (pos_elem),
+    .pos_cancel      (pos_cancel),
+    .pos_commit      (pos_commit),
     .pos_pending     (pos_pending),
     .pos_valid       (pos_valid),
     .pos_x           (pos_x),
@@ -399,9 +409,10 @@ module prp_top (
     .epoch_valid    (epoch_valid),
     .epoch_value    (epoch_value),
     .epoch_ready    (epoch_ready),
-    .pass_start     (pass_start),
+    .pass_fix       (pass_fix),
     .pass_epoch     (pass_epoch),
     .pass_enable    (pass_enable),
+    .pass_room      (atm_room),
     .atm_valid      (atm_valid),
     .atm_part       (atm_part),
     .atm_chan       (atm_chan),
@@ -466,6 +477,7 @@ module prp_top (
     .up_credit     (up_credit),
     .pass_push     (pass_push),
     .pass_parts    (pass_parts),
+    .pass_room     (merge_room),
     .res_valid     (res_valid_raw),
     .res_data      (res_data),
     .res_chan      (res_chan),

@@ -13,6 +13,8 @@ module prp_traj (
   input  logic         pos_req,
   input  logic [63:0]  pos_epoch,
   input  logic [1:0]   pos_elem,
+  input  logic         pos_cancel,
+  input  logic         pos_commit,
   output logic         pos_pending,
   output logic         pos_valid,
   output logic [39:0]  pos_x,
@@ -64,7 +66,9 @@ module prp_traj (
       second_beat   <= 1'b0;
       write_pending <= 1'b0;
     end else begin
-      if (beat_taken)
+      if (flushing)
+        second_beat <= 1'b0;
+      else if (beat_taken)
         second_beat <= !second_beat;
       write_pending <= beat_taken && second_beat && !flushing;
     end
@@ -78,29 +82,58 @@ module prp_traj (
   end
 
   // BUFFER POINTERS
-  // Occupancy counts the entry whose write is pending, so that the second
-  // beat of a sample is only taken when its entry is free.
+  // Samples taken for a request stay in the buffer until the pass is fixed,
+  // so that a request cancelled by a new setting can take them again.
+  // Occupancy counts from the committed head and includes the entry whose
+  // write is pending, so that the second beat of a sample is only taken when
+  // its entry is free.
   logic [5:0] head;
+  logic [5:0] committed_head;
   logic [5:0] tail;
   logic [6:0] stored;
+  logic [6:0] taken;
   logic [6:0] occupancy;
   logic [6:0] occupancy_next;
   logic       pop;
+  logic       commit;
+  logic       cancel;
+  logic       waiting;
 
-  assign occupancy_next = occupancy + {6'd0, beat_taken && second_beat} - {6'd0, pop};
+  // A request that has taken every entry cannot be given back, since no
+  // later sample could enter, so it is committed.
+  assign commit = taken != '0
+                  && (pos_commit || !run || waiting && occupancy == 7'(DEPTH) && stored == '0 && !write_pending);
+  assign cancel = pos_cancel && run;
+
+  assign occupancy_next = occupancy + {6'd0, beat_taken && second_beat}
+                          - (commit && !cancel ? taken : 7'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
-      head      <= '0;
-      tail      <= '0;
-      stored    <= '0;
-      occupancy <= '0;
+      head           <= '0;
+      committed_head <= '0;
+      tail           <= '0;
+      stored         <= '0;
+      taken          <= '0;
+      occupancy      <= '0;
     end else begin
       if (write_pending)
         tail <= tail + 6'd1;
-      if (pop)
-        head <= head + 6'd1;
-      stored    <= stored + {6'd0, write_pending} - {6'd0, pop};
+      if (cancel) begin
+        head   <= committed_head;
+        stored <= stored + taken + {6'd0, write_pending};
+        taken  <= '0;
+      end else begin
+        if (pop)
+          head <= head + 6'd1;
+        stored <= stored + {6'd0, write_pending} - {6'd0, pop};
+        if (commit) begin
+          committed_head <= head;
+          taken          <= {6'd0, pop};
+        end else begin
+          taken <= taken + {6'd0, pop};
+        end
+      end
       occupancy <= occupancy_next;
     end
   end
@@ -120,7 +153,6 @@ module prp_traj (
   // leaves no wait behind.
   logic [63:0] request_epoch;
   logic [1:0]  request_elem;
-  logic        waiting;
   logic        compute_start;
 
   always_ff @(posedge clk) begin
@@ -131,7 +163,7 @@ module prp_traj (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !run)
+    if (!rst_n || !run || cancel)
       waiting <= 1'b0;
     else if (pos_req)
       waiting <= 1'b1;
@@ -155,7 +187,7 @@ module prp_traj (
   assign sram_addr  = write_pending ? tail : head;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flushing || !run)
+    if (!rst_n || flushing || !run || cancel)
       read_returning <= 1'b0;
     else
       read_returning <= read_issue;
@@ -198,20 +230,34 @@ module prp_traj (
   assign pop            = read_returning && head_not_later;
 
   // CURRENT SAMPLES
+  // The committed copy is what a cancelled request returns to.
   sample_t    current [4];
   logic [3:0] current_valid;
+  sample_t    committed [4];
+  logic [3:0] committed_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flushing)
-      current_valid <= '0;
-    else if (pop)
-      current_valid[head_elem] <= 1'b1;
+    if (!rst_n || flushing) begin
+      current_valid   <= '0;
+      committed_valid <= '0;
+    end else begin
+      if (cancel)
+        current_valid <= committed_valid;
+      else if (pop)
+        current_valid[head_elem] <= 1'b1;
+      if (commit && !cancel)
+        committed_valid <= current_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int elem = 0; elem < 4; elem++) begin
-      if (pop && head_elem == 2'(elem))
+      if (cancel)
+        current[elem] <= committed[elem];
+      else if (pop && head_elem == 2'(elem))
         current[elem] <= head_sample;
+      if (commit && !cancel)
+        committed[elem] <= current[elem];
     end
   end
 
@@ -270,7 +316,7 @@ module prp_traj (
   assign product_next = (step == 3'd0 ? 30'sd0 : product_high >>> 4) + 30'(partial);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !run || cancel) begin
       computing <= 1'b0;
       step      <= '0;
       axis      <= '0;
@@ -302,7 +348,7 @@ module prp_traj (
   // the sample select, the digit product and a 40-bit sum do not fit one
   // cycle together.
   always_ff @(posedge clk) begin
-    if (!rst_n || !run)
+    if (!rst_n || !run || cancel)
       finishing <= 1'b0;
     else
       finishing <= computing && step == 3'd6;
@@ -328,7 +374,7 @@ module prp_traj (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !run)
+    if (!rst_n || !run || cancel)
       pos_valid <= 1'b0;
     else
       pos_valid <= finishing && finish_axis == 2'd2;
