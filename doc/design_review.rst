@@ -12,7 +12,11 @@ gave cases 27 to 32. Cases 33 and 34 came from sign-off runs. Their fixes,
 the down bus reversal and the stream port reset, were read against the
 requirements and the changed specification, with short simulations of the bus
 alone and a synthesis of two synchronizers, which gave cases 35 and 36. Case 37
-came from writing the down bus testbench. Every case below held for the plan as first written, and
+came from writing the down bus testbench. Cases 38 to 42 came from
+simulations of release 1.0 with legal port inputs that its bench had not
+tried. Their fixes changed the pass sequencer, the trajectory buffer and the
+partitions' issue rule, and the changed specification and interface were read
+once more with only the requirements, which gave cases 43 to 48. Every case below held for the plan as first written, and
 the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
@@ -349,3 +353,90 @@ must show the fix.
      - low
      - Both are defined under the down bus in the specification.
      - ``tests/unit/top`` (down bus)
+   * - 38
+     - INTERVAL is shortened while the next pass waits for its vehicle
+       sample. The position request has already taken every sample up to
+       the old epoch, so the pass waits for a sample after the old epoch and
+       then takes positions from samples later than its new epoch.
+     - high
+     - A setting written before the pass is fixed cancels the request. The
+       trajectory buffer keeps a committed head and committed current
+       samples, gives back what the request took, and commits at the fix.
+     - bench run ``restart`` (interval phases), ``tests/unit/top``
+       (trajectory, cancelled requests)
+   * - 39
+     - With the result port stalled and 16, 4, 1 and 0 channels in the
+       partitions, partition 0's full atmosphere FIFO holds back every
+       other partition's words, passes keep starting on free banks, and a
+       correction takes a stale word.
+     - high
+     - A channel issues only with its word in the FIFO, which holds 8
+       words. A pass is fixed 64 cycles before it starts, so at full load
+       the first words still arrive before their issue.
+     - bench run ``backpressure`` (stall phases), ``tests/unit/part``
+   * - 40
+     - With the result port stalled and one channel in a partition, banks
+       free long before results leave, and more passes start than the
+       merge's pass queue (4) and the evaluator's waiting place (1) hold.
+     - high
+     - A pass is fixed only with room in both.
+     - bench run ``backpressure`` (stall phases), ``tests/unit/top``
+       (sequencer)
+   * - 41
+     - A flush after the low beat of a sample keeps the beat pairing, so the
+       next run pairs every sample wrongly.
+     - medium
+     - A flush clears the pairing.
+     - bench run ``restart`` (flush phase), ``tests/unit/top`` (trajectory)
+   * - 42
+     - MBIST written right after ``run`` is cleared starts while passes are
+       in progress and clears the SRAMs that they still read.
+     - high
+     - The start waits until the sequencer is idle, no pass is active, the
+       evaluator is idle and no partition is busy.
+     - bench run ``backpressure`` (MBIST phase), ``tests/unit/top``
+       (sequencer)
+   * - 43
+     - The plan let a pass be fixed 64 cycles before the previous pass's
+       window ends, which with one channel is before the previous pass
+       starts, so two passes could be fixed at once.
+     - high
+     - None in the RTL, which prepares a pass only after the previous one
+       has started. The specification now says so.
+     - ``tests/unit/top`` (sequencer, pass words checked at every start)
+   * - 44
+     - A partition with a started pass whose channel waits for its word
+       could have its gate closed when ``run`` is cleared.
+     - high
+     - None in the RTL, since ``up_busy`` is high while a started pass has
+       channels to issue. The partition interface table now says so.
+     - bench run ``backpressure`` (stall phases); a clear of ``run`` during
+       such a wait is not tested
+   * - 45
+     - Clearing ``run`` between a pass's fix and its field 5 was not
+       defined.
+     - medium
+     - None in the RTL. A fixed pass always starts, and the interface says
+       so.
+     - not covered by a test
+   * - 46
+     - An ephemeris word or vehicle beat still on its way when MBIST
+       starts could reach an SRAM during the test.
+     - low
+     - None. The wrappers ignore functional accesses during the test, so
+       the word is lost, which the rule to reload and flush after a test
+       already covers. The interface says so.
+     - not covered by a test
+   * - 47
+     - The plan did not say whether a pass's rate clear follows the scales
+       at its fix or at its start.
+     - low
+     - None in the RTL. The clear goes with the scales of the pass's field
+       4, and the specification says so.
+     - bench run ``live`` (scale writes while running)
+   * - 48
+     - The plan did not say what ``run`` set while MBIST waits does.
+     - low
+     - None in the RTL. Passes wait until the test is done, and the
+       interface says so.
+     - not covered by a test

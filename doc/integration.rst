@@ -248,8 +248,10 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
 active low, asserted asynchronously and released through a two-flop
-synchronizer in the west column. ``rst_n`` has a second synchronizer in the
-east column, which holds the stream ports' readies and ``res_valid`` low. Each reset pin must stay low for at least
+synchronizer in the west column (the first ring edge that the ring takes is
+given in Keila-PRP interface, section Register ring). ``rst_n`` has a second
+synchronizer in the east column, which holds the stream ports' readies and
+``res_valid`` low. Each reset pin must stay low for at least
 40 ns with both clocks running, which covers the ring synchronizer, the copy
 of each reset into the other domain and the 8 ``clk`` cycles of the partition
 reset and the down-bus pipeline. Either reset may be asserted alone. A ring
@@ -392,15 +394,17 @@ Register ring and MBIST). The test runs on ``clk`` as follows:
 * Write CTRL (0x00) with ``run`` at 0, since a start is ignored while
   ``run`` is 1.
 * Write BIST_CTRL (0x0A) with bit 0 set.
-* Read BIST_STATUS (0x0B) until bit 0 (done) is 1, about 2,600 ``clk``
-  cycles after the start.
+* Read BIST_STATUS (0x0B) until bit 0 (done) is 1. The test begins once the
+  passes in progress have finished and their results have left, and then
+  takes about 2,600 ``clk`` cycles.
 * Read the summary fail in bit 1 and one fail bit per SRAM in bits 20 to 2.
-* Send the ephemeris again, since the test leaves every SRAM cleared.
+* Send the ephemeris again and flush the vehicle buffer, since the test
+  leaves every SRAM cleared.
 
 Each ring access is a 41-bit frame shifted in on ``ring_in`` with
 ``ring_shift`` high, started by a rising edge of ``ring_update`` with
-``ring_shift`` low, and shifted out on ``ring_out`` no sooner than 8
-``ring_clk`` cycles later. A fail bit is set by the first mismatching read
+``ring_shift`` low, and shifted out on ``ring_out`` from the eighth rising
+edge of ``ring_clk`` after the update on. A fail bit is set by the first mismatching read
 and can be read while the test runs. MBIST runs on the final netlists as the
 bench run ``mbist`` in sign-off's gate-level simulation, which passed 24 of
 24 items in so-top-11.

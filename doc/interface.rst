@@ -203,7 +203,9 @@ A sample is two beats, low half first. The beats form the 256-bit word W.
 
 Samples must arrive in non-decreasing time order over all elements. The
 buffer holds 64 samples, and ``veh_ready`` is low while it is full or while
-the second beat of a sample cannot be taken.
+the second beat of a sample cannot be taken. ``veh_ready`` is also low while
+the top's datapath clock is gated (idle), and rises within 4 cycles of
+``veh_valid`` while the buffer has room.
 
 For a pass with epoch t, the interpolator takes samples from the head of the
 buffer while the head's time (t_s x 2^8) is at most t, and keeps the last one
@@ -212,19 +214,28 @@ the head's time is greater than t, so the host must stay at least one sample
 ahead of the pass epochs. An element that has no current sample since reset or
 flush reads as all zeros.
 
+The samples that a pass takes stay in the buffer, and count towards its 64
+entries, until the pass is fixed (see Pass sequence). If a written setting
+changes the pass's epoch or element before then, they are given back and the
+pass takes samples again for its new epoch. A pass that has taken all 64
+entries keeps them, so the host keeps fewer than 64 samples between two
+consecutive pass epochs.
+
 The receiver position of element e at epoch t is, for each axis,
 
 * dt = t - t_s x 2^8, 64-bit wrap
 * dq = dt[43:16], 28-bit signed (LSB 2^-24 s)
 * p(t) = p + ((v x dq) >>> 20), 40-bit wrap
 
-so the host keeps |dt| below 8 s. Here ``>>>`` is an arithmetic shift right,
+so the host keeps ``|dt|`` below 8 s. Here ``>>>`` is an arithmetic shift right,
 which rounds towards minus infinity.
 
 Setting ``CTRL.flush`` while ``CTRL.run`` is 0 empties the buffer, clears every
-current sample, and keeps ``veh_ready`` high so that arriving beats are taken
-and dropped. The host clears ``flush`` before it sends the next run's samples.
-Setting ``flush`` while ``run`` is 1 has no effect until ``run`` is cleared.
+current sample and the pairing of beats, and takes and drops arriving beats.
+The first beat taken after ``flush`` is cleared is therefore a low half, even
+when a low half was taken before the flush without its high half. The host
+clears ``flush`` before it sends the next run's samples. Setting ``flush``
+while ``run`` is 1 has no effect until ``run`` is cleared.
 
 Ephemeris stream
 ----------------
@@ -282,20 +293,32 @@ Each word carries an operation, an address and a value.
      -
      - accepted and dropped
 
-Words reach each partition in stream order. A channel's SELECT applies to the
-first computation of that channel issued after every earlier word for that
-partition has been written. A write to a segment waits until no channel computation that was
+Fields that an operation does not name are ignored.
+
+Words reach each partition in stream order. With no earlier word still
+waiting, a word is written into its partition within 24 cycles of its
+transfer at LANES = 2 (40 at LANES = 3), unless its segment is in use. A
+channel's SELECT applies to the first computation of that channel issued after
+every earlier word for that partition has been written.
+
+A write to a segment waits until no computation of that channel that was
 issued with that segment is still reading it, so a computation never sees a
-mixture of old and new words. The host is expected to write the idle segment
-and then send SELECT. A write to the selected segment of an enabled channel
-still lands between two computations of that channel, and the computation
-after it sees whichever words had landed at its issue. When passes are limited
-by the pass banks (four or fewer enabled channels in a partition), the
-computations of one channel overlap, so such a write waits until the channel is
-disabled, and every later word for the partition waits behind it.
+mixture of old and new words. A computation reads its segment for 182 cycles
+from its issue at LANES = 2 (156 at LANES = 3), and every later word for the
+partition waits behind the write. The host is expected to write the idle
+segment and then send SELECT. A write to the selected segment of an enabled
+channel lands in the first gap between two computations of that channel, and
+the computation after it sees whichever words had landed at its issue. With
+at least 4 enabled channels in the partition at LANES = 2 (5 at LANES = 3),
+the computations of a channel are one pass apart, at least 192 (160) cycles,
+so the write waits for one computation at most. With fewer, the passes are
+limited by the pass banks and their spacing alternates between short and
+long. In steady passes the long spacing leaves a gap of about 10 cycles at
+LANES = 2 and 18 at LANES = 3, so the write waits for two computations at
+most.
 
 ``eph_ready`` is also low while the top's datapath clock is gated (idle), and
-rises within a few cycles of ``eph_valid``.
+rises within 4 cycles of ``eph_valid``.
 
 Atmosphere words are staged. IONO and TROPO words with k of 0 to 2 are held in
 the loader, one staging set per table, and the word with k = 3 commits the
@@ -303,7 +326,9 @@ four staged coefficients of its satellite to the table at once, at a time when
 no evaluation is in progress. The host sends k = 0, 1, 2, 3 of one satellite
 before starting the next satellite of the same table. A staged word for
 another satellite replaces the earlier one. An evaluation therefore uses either
-the old or the new set. ATMEPOCH is applied with the same rule.
+the old or the new set. Both tables of a satellite are evaluated at the same
+moment, so they use the same reference epoch. ATMEPOCH is applied with the
+same rule.
 
 ``eph_ready`` is low while the loader's buffer is full. At full load a word is
 accepted within 600 cycles.
@@ -368,7 +393,9 @@ status and read data when it ends. A write returns the register's value after
 the write. An update while an access is in progress is dropped, and sets
 overrun in the frame. While the core is in reset an access is held and
 completes after the core leaves reset. The host waits at least 8 ``ring_clk``
-cycles after an update before it shifts the frame out, and checks done.
+cycles after an update before it shifts the frame out, and checks done. The
+first shift-out may be on the eighth rising edge of ``ring_clk`` after the one
+that takes the update. ``ring_clk`` may stop between accesses.
 
 .. list-table::
    :header-rows: 1
@@ -434,9 +461,13 @@ cycles after an update before it shifts the frame out, and checks done.
      - ro
      - read 0, writes ignored
 
-Every rw register reads back what was written. Core reset clears every
-register. A ring reset alone clears only the frame and the ring's side of the
-handshake, and leaves the core registers and any pass as they are.
+Every rw register reads back what was written to its fields. Bits outside the
+listed fields read 0 and ignore writes. Core reset clears every register.
+After a core reset the host sends the ephemeris again. A ring reset alone
+clears only the frame and the ring's side of the handshake, and leaves the
+core registers and any pass as they are. The third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises is the first that takes
+``ring_shift`` or ``ring_update``.
 
 Pass sequence
 -------------
@@ -451,11 +482,21 @@ follow back to back while ``run`` is 1. A pass starts once all of these hold:
 * no channel of the pass before the previous one is still computing, since
   each partition keeps two banks of pass parameters
 * the receiver position for the epoch is known (see the vehicle stream)
+* at most three earlier passes are waiting to begin sending their results
+  at ``res_*``, and the atmosphere evaluation of the previous pass has begun
 
-Clearing ``run`` lets passes in progress finish and starts no new pass.
-INTERVAL, element count, scales and enables written while ``run`` is 1 apply
-from the next pass that starts after the write. FIRST_EPOCH applies at the next
-rising edge of ``run``.
+A pass is fixed, with its epoch, element, scales and enables, once its
+position is known and at most 64 cycles before it starts. A setting written
+while ``run`` is 1 applies from the next pass that is fixed after the write.
+Every pass that starts more than 80 cycles after the write therefore uses
+it, and so does a pass that is still waiting for its vehicle sample. A host
+that reads PASS_COUNT after the write knows that every later pass uses it.
+FIRST_EPOCH applies at the next rising edge of ``run``.
+
+Clearing ``run`` lets passes in progress finish and starts no new pass,
+except a pass that is already fixed, which starts within 80 cycles and is
+counted in PASS_COUNT. Samples that a waiting pass has taken stay taken when
+``run`` is cleared.
 
 Rate history
 ------------
@@ -467,19 +508,24 @@ cleared, and the next result reports zero rates with ``res_rate_valid`` low, on
 
 * core reset, and every rising edge of ``run``
 * a change of INTERVAL, element count, CODE_SCALE or CARRIER_SCALE (every entry)
-* a new atmosphere reference epoch (ATMEPOCH), which counts as a commit for every satellite
-* a pass in which the channel is enabled after a pass in which it was not
-* a change of the channel's selected segment (all its elements)
-* a commit of new ionosphere or troposphere coefficients for its satellite (all its elements)
+* every ATMEPOCH word, whatever its value, which counts as a commit for every satellite
+* a pass in which the channel is enabled after a pass in which it was not (all its elements)
+* a computation whose segment differs from that of the channel's previous computation (all its elements)
+* every commit of ionosphere or troposphere coefficients for its satellite, whatever their values (all its elements)
 
 MBIST
 -----
 
 Writing BIST_CTRL.start with ``run`` at 0 runs March C- on all 19 SRAMs at
 once: (w0) up, (r0, w1) up, (r1, w0) up, (r0, w1) down, (r1, w0) down, (r0)
-up, with all-zero and all-one words. It takes about 2,600 cycles and leaves
-every SRAM cleared. BIST_STATUS.done rises at the end. A macro's fail bit,
-and the summary fail bit, are set by the first mismatching read and can be
-read while the test is still running, so a fault seen by the (r0, w1) element
-shows within its first 768 cycles. Ephemeris words must be written again after
-a test.
+up, with all-zero and all-one words. The test begins once the passes in
+progress have finished and their results have left the partitions, so while
+``res_ready`` holds results back it waits, with STATUS bit 3 set. It
+then takes about 2,600 cycles and leaves every SRAM cleared. BIST_STATUS.done
+rises at the end. A macro's fail bit, and the summary fail bit, are set by
+the first mismatching read and can be read while the test is still running,
+so a fault seen by the (r0, w1) element shows within its first 768 cycles of
+the test. Setting ``run`` while a test waits or runs holds the passes back
+until it is done. Ephemeris words and vehicle samples that reach the SRAMs
+during the test are lost. Ephemeris words must be written again after a test,
+and the vehicle buffer must be flushed.

@@ -181,7 +181,8 @@ boundary delay.
    * - ``up_busy``
      - out
      - 1
-     - writes pending, channels in flight, results held or MBIST running
+     - writes pending, channels of a started pass still to issue or in flight,
+       results held or MBIST running
    * - ``up_bank_busy``
      - out
      - 2
@@ -255,10 +256,15 @@ code scale}, 5 {clear, element[1:0], enables[15:0], rate scale[31:0]} at bits
 set on the first pass after a rising edge of ``run`` or a change of INTERVAL,
 element count, CODE_SCALE or CARRIER_SCALE, and for a partition that took no
 part in the previous pass (none of its channels enabled), because its history
-then has a gap. The sequencer sends each partition's clear in bit 51 + p, and
-the down bus moves it into bit 50 of that partition's word. The write buffer has 4 entries and the atmosphere FIFO 4, and
-the top holds one credit for each. The top sends a pass's ATMOS words in slot
-order, one for each enabled local channel, after its PASS words.
+then has a gap. A scale change counts from the pass whose field 4 first
+carries the new scale, so the clear always goes with the scales that the
+pass uses. The sequencer sends each partition's clear in bit 51 + p, and
+the down bus moves it into bit 50 of that partition's word. The write buffer
+has 4 entries and the atmosphere FIFO 8, and the top holds one credit for each
+entry. The top sends a pass's ATMOS words in slot order, one for each enabled
+local channel. They follow the pass's first PASS words and usually arrive
+before its field 5, and the words of the next pass may follow before the
+partition has issued every channel of the current one.
 
 The down bus is loaded beside ``u_part3``, next to the loader, the sequencer and
 the atmosphere evaluator, and words move west through one register stage per
@@ -292,7 +298,13 @@ Partition pipeline
 
 The partition issues its enabled channels in local order, one every
 96 / LANES cycles (the channel period P, 32 at LANES = 3), starting when a
-pass's field 5 arrives. Each issued channel holds a context for its whole
+pass's field 5 arrives. A channel issues only with a free result slot and
+with its atmosphere word in the FIFO. The correction takes the word at the
+head 184 cycles after the issue at LANES = 2 (158 at LANES = 3) and cannot
+wait, so the word must be there before the issue. Up to 4 channels are then
+in flight at LANES = 2 (5 at LANES = 3), and the other FIFO entries hold the
+words of the next channels, which at full load arrive ahead of their issue.
+Each issued channel holds a context for its whole
 computation: pass bank, element, segment, tau_rx, current tau, and the rate
 clear flag. The LANES parameter is set once in ``prp_pkg``. It is 2, the
 setting that brings the partition nearest its cell estimate (see Sizing), so
@@ -435,9 +447,50 @@ Top units
      - ``prp_mbist.sv``
      - March C- engine, one in each partition and one at the top
 
-The atmosphere evaluator starts at each pass and evaluates the enabled channels
-in slot order (slot, then partition), four cycles a channel with the chains of
-four channels interleaved. At 64 channels it is busy 256 of 512 cycles.
+The atmosphere evaluator takes each pass when the sequencer fixes it and
+evaluates the enabled channels in slot order (slot, then partition), four
+cycles a channel with the chains of four channels interleaved. At 64 channels
+it is busy 256 of 768 cycles. It holds one fixed pass while it works on the
+previous one, and a word leaves it only with a credit for its partition's
+FIFO, so a partition whose FIFO is full holds back the words behind its own.
+That delays the other partitions' issues but never their corrections.
+
+Pass sequencer and trajectory buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer prepares a pass once the previous pass has started, and at
+most 160 cycles before that pass's issue window ends. It adds the interval to
+the last epoch, requests the receiver position, and fixes the pass once the
+position is known, 64 cycles before the window ends at the earliest. Only one
+pass is between its preparation and its start at any time, so passes are
+fixed and started in order. Fixing takes the epoch, element and enables,
+hands the pass to the atmosphere evaluator and sends PASS fields 0 to 4.
+Field 5 follows when the window ends and starts the pass, which the merge then
+queues. The 64 cycles let the evaluator deliver the first channels' words
+before they issue, so a full-load pass still takes 768 cycles. A pass is
+fixed only when the bank that it will use is free in every partition that
+takes part, the evaluator's waiting place is free and the merge's pass queue
+(4 passes) has room. While the result port is stalled, passes therefore stop
+once the queue is full, and no unit that follows passes can overflow.
+
+A fixed pass always starts, also when ``run`` is cleared after the fix. A
+write to INTERVAL, CTRL or ENABLE that lands before the pass is fixed
+cancels the position request and prepares the pass again. The samples that a
+request takes stay in the buffer until the pass is fixed. The buffer keeps a
+committed head and a committed copy of the four current samples, and a
+cancel returns the head and the current samples to them, so the pass takes
+exactly the samples up to its new epoch. Fixing, or clearing ``run``, commits
+them and frees their entries. A request that has taken all 64 entries is
+committed at once, since no later sample could enter to end it. A flush
+clears the pointers, both copies of the current samples and the beat pairing.
+
+MBIST starts only when every gate is open, the sequencer is idle, no pass is
+in progress, the evaluator is idle and no partition is busy, so the passes in
+progress finish with the ephemeris that they started with and their results
+leave before the test clears the SRAMs. While a test waits or runs, no pass
+is prepared. The SRAM wrappers ignore functional accesses during the test,
+so a word or sample that reaches an SRAM then is lost, not written into the
+test pattern.
 
 Clocks and resets
 -----------------

@@ -70,6 +70,17 @@ module prp_tb;
   localparam int STALL_CYCLES = 3000;
   localparam int BURST_GAP = 60;
   localparam int EMPTY_RUN_CYCLES = 2000;
+  localparam logic [31:0] WAITING_INTERVAL = 32'h1000_0000;
+  localparam logic [31:0] QUARTER_INTERVAL = 32'h0400_0000;
+  localparam logic [31:0] AHEAD_INTERVAL = 32'h0800_0000;
+  localparam int AHEAD_SAMPLES = 16;                 // per interval
+  localparam int INTERVAL_WRITES = 8;
+  localparam int START_LIMIT = 6000;
+  localparam int DRAIN_LIMIT = 20000;
+  localparam logic [63:0] STALL_CHANNELS = 64'h0000_0001_000F_FFFF;   // 16, 4, 1 and 0 per partition
+  localparam logic [63:0] SPREAD_CHANNELS = (64'd1 << 1) | (64'd1 << 16) | (64'd1 << 32) | (64'd1 << 48);
+  localparam logic [63:0] CORNER_CHANNELS = 64'h0001_0001_0001_0001;
+  localparam int SINGLE_CHANNEL = 5;
 
   typedef struct packed {
     orbit_poly_t [1:0][2:0] orbit;
@@ -485,6 +496,9 @@ module prp_tb;
   bit veh_second;
   int veh_junk;
   int veh_junk_wait;
+  logic [63:0] veh_times [$];   // sample times in place of the regular grid
+  bit veh_wobble;
+  bit veh_low_only;
 
   function automatic sample_t make_sample(int index);
     sample_t sample;
@@ -493,12 +507,22 @@ module prp_tb;
     real base [3];
     real speed [3];
     int element;
-    stamp = veh_base + 64'(index) * veh_step - (veh_step >> 1);
-    seconds = (index - 0.5) * real'(veh_step) / 1099511627776.0;
+    if (index < veh_times.size()) begin
+      stamp = veh_times[index];
+      seconds = real'(longint'(stamp - veh_base)) / 1099511627776.0;
+    end else begin
+      stamp = veh_base + 64'(index) * veh_step - (veh_step >> 1);
+      seconds = (index - 0.5) * real'(veh_step) / 1099511627776.0;
+    end
     element = index % veh_elements;
     base[0] = 4510.0e3 + 0.35 * element;
     base[1] = 120.0e3 - 0.20 * element;
     base[2] = 4490.0e3 + 0.15 * element;
+
+    // Samples on one straight track give the same position from any of them, so each is moved off it by up
+    // to 6 m to make a position taken from the wrong sample show in the phases.
+    if (veh_wobble)
+      for (int a = 0; a < 3; a++) base[a] = base[a] + 0.5 * ((index * 7 + a * 3) % 13);
     speed[0] = 120.0 + 3.0 * element;
     speed[1] = -80.0;
     speed[2] = 30.0 - 2.0 * element;
@@ -535,6 +559,8 @@ module prp_tb;
       end else if (veh_second) begin
         veh_second = 1'b0;
         veh_next++;
+      end else if (veh_low_only) begin
+        veh_low_only = 1'b0;
       end else begin
         veh_second = 1'b1;
       end
@@ -549,7 +575,7 @@ module prp_tb;
       word = pack_sample(make_sample(veh_next));
       veh_valid <= 1'b1;
       veh_data <= word[255:128];
-    end else if (veh_run && veh_next <= veh_limit) begin
+    end else if ((veh_run || veh_low_only) && veh_next <= veh_limit) begin
       word = pack_sample(make_sample(veh_next));
       veh_valid <= 1'b1;
       veh_data <= word[127:0];
@@ -730,6 +756,8 @@ module prp_tb;
   pass_config_t sb_next;
   bit sb_change_pending;
   int sb_change_deadline;
+  bit sb_undecided;
+  bit enabled_before [64];
   int sb_order [$];
   int sb_position;
   logic [2:0][39:0] sb_receiver;
@@ -858,6 +886,7 @@ module prp_tb;
     bit new_fits;
     previous = current_config();
     take_new = 1'b0;
+    sb_undecided = 1'b0;
     if (sb_change_pending && !sb_first_pass) begin
       if (sb_passes >= sb_change_deadline) begin
         take_new = 1'b1;
@@ -867,6 +896,7 @@ module prp_tb;
         if (new_fits && !old_fits) take_new = 1'b1;
         if (new_fits && old_fits && clears_history(previous, sb_next) && !rate_valid &&
             history_valid[channel][element]) take_new = 1'b1;
+        sb_undecided = new_fits && old_fits && !take_new && !clears_history(previous, sb_next);
       end
     end
     if (take_new) begin
@@ -886,12 +916,41 @@ module prp_tb;
     build_order(sb_enable);
     sb_receiver = receiver_at(sb_epoch, sb_element, 1'b1);
     for (int c = 0; c < channels; c++) begin
+      enabled_before[c] = was_enabled[c];
       if (sb_enable[c] && !was_enabled[c] && !sb_first_pass) history_clear(c);
       was_enabled[c] = sb_enable[c];
     end
     sb_first_pass = 1'b0;
     sb_in_pass = 1'b1;
     sb_position = 0;
+  endfunction
+
+  // Written enables that keep the first result of a pass are only seen where the two orders part, so the
+  // pass switches to them at the first result that only they explain.
+  function automatic void sb_follow_enables(int channel, bit last);
+    int kept [$];
+    int written [$];
+    bit kept_fits;
+    bit written_fits;
+    kept = sb_order;
+    build_order(sb_next.enable);
+    written = sb_order;
+    sb_order = kept;
+    kept_fits = sb_position < kept.size() && kept[sb_position] == channel && last == (sb_position == kept.size() - 1);
+    written_fits = sb_position < written.size() && written[sb_position] == channel &&
+                   last == (sb_position == written.size() - 1);
+    if (!written_fits) sb_undecided = 1'b0;
+    if (kept_fits || !written_fits) return;
+
+    use_config(sb_next);
+    sb_change_pending = 1'b0;
+    sb_undecided = 1'b0;
+    sb_order = written;
+    for (int c = 0; c < channels; c++) begin
+      if (sb_enable[c] && !enabled_before[c]) history_clear(c);
+      was_enabled[c] = sb_enable[c];
+    end
+    $display("%0t pass %0d takes the written enables %h at result %0d", $time, sb_passes, sb_enable, sb_position);
   endfunction
 
   function automatic void sb_result(logic [5:0] channel, logic [1:0] element, logic rate_valid, logic last,
@@ -916,6 +975,7 @@ module prp_tb;
       fail("result in a pass with no enabled channel");
       return;
     end
+    if (sb_undecided) sb_follow_enables(channel, last);
     expected_channel = sb_order[sb_position];
     if (channel != expected_channel)
       fail($sformatf("pass %0d result %0d: channel %0d, expected %0d", sb_passes, sb_position, channel,
@@ -1915,6 +1975,275 @@ module prp_tb;
     ring_flush();
   endtask
 
+  // Every interval and stall phase starts from a core reset, so that a fault left behind by one
+  // phase does not hide the outcome of the next.
+  task automatic core_restart();
+    off_edge_delay();
+    rst_n = 1'b0;
+    sb_core_reset();
+    eph_forget();
+    for (int a = 0; a < channels; a++) shadow[a] = '0;
+    eph_queue.delete();
+    veh_run = 1'b0;
+    veh_second = 1'b0;
+    veh_low_only = 1'b0;
+    veh_wobble = 1'b0;
+    veh_times.delete();
+    res_ready = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic stop_counted();
+    logic [31:0] started;
+    stop_run();
+    reg_read(REG_PASS_COUNT, started);
+    if (started != 32'(sb_passes))
+      fail($sformatf("%0d passes started and %0d passes delivered", started, sb_passes));
+  endtask
+
+  task automatic wait_low_beat();
+    for (int i = 0; i < 100 && veh_low_only; i++) @(negedge clk);
+    if (veh_low_only) fail("low beat of a sample not taken within 100 cycles");
+  endtask
+
+  // INTERVAL WRITES
+  // Pass 2 is still waiting for a sample later than its epoch when the interval drops from 2^28 to 2^26, so
+  // it must move to the epoch 2^26 after pass 1 and take only the samples up to that epoch.
+  task automatic interval_while_waiting();
+    logic [63:0] second_epoch;
+    second_epoch = FIRST_EPOCH + 64'(WAITING_INTERVAL);
+    veh_times = '{FIRST_EPOCH - 64'h1_0000, FIRST_EPOCH + 64'd256, second_epoch + 64'd256,
+                  second_epoch + 64'(QUARTER_INTERVAL) + 64'd256,
+                  second_epoch + 64'd2 * 64'(QUARTER_INTERVAL) + 64'd256,
+                  second_epoch + 64'd3 * 64'(QUARTER_INTERVAL) + 64'd256,
+                  second_epoch + 64'(WAITING_INTERVAL) + 64'd256};
+    veh_wobble = 1'b1;
+    vehicle_setup(FIRST_EPOCH, 64'(WAITING_INTERVAL), 1, 0, 2);
+    queue_load(ALL_CHANNELS);
+    configure(1, ALL_CHANNELS, FIRST_EPOCH, WAITING_INTERVAL);
+    start_run();
+    wait_passes_within(2, START_LIMIT);
+    wait_quiet(QUIET_CYCLES);
+    reg_check(REG_PASS_COUNT, 32'd2, '1);
+
+    live_write(REG_INTERVAL, QUARTER_INTERVAL);
+    veh_limit = 5;
+    wait_passes_within(5, START_LIMIT);
+
+    // one sample past the old epoch
+    veh_limit = 6;
+    wait_passes_within(6, START_LIMIT);
+    stop_counted();
+  endtask
+
+  // One channel in each partition keeps the passes short, so that most interval writes land while the next
+  // pass is already being prepared.
+  task automatic interval_while_ahead();
+    veh_wobble = 1'b1;
+    vehicle_setup(FIRST_EPOCH, 64'(AHEAD_INTERVAL / AHEAD_SAMPLES), 1, 0, 1000000);
+    queue_load(FEW_CHANNELS);
+    configure(1, FEW_CHANNELS, FIRST_EPOCH, AHEAD_INTERVAL);
+    start_run();
+    wait_passes(2);
+    for (int i = 0; i < INTERVAL_WRITES; i++) begin
+      wait_change();
+      repeat ($urandom_range(0, 800)) @(negedge clk);
+      live_write(REG_INTERVAL, i % 2 == 0 ? AHEAD_INTERVAL >> 1 : AHEAD_INTERVAL);
+    end
+    wait_change();
+    wait_passes_within(sb_passes + 2, START_LIMIT);
+    stop_counted();
+  endtask
+
+  // FLUSH OF A HALF SAMPLE
+  task automatic flush_half_sample();
+    logic [63:0] epoch;
+    logic [31:0] status;
+    queue_load(QUARTER_CHANNELS);
+    configure(4, QUARTER_CHANNELS, FIRST_EPOCH, INTERVAL);
+
+    // low beat taken with room in the buffer
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 4, 0, 2);
+    while (veh_next < 3 || veh_valid) @(negedge clk);
+    veh_run = 1'b0;
+    veh_limit = 3;
+    veh_low_only = 1'b1;
+    wait_low_beat();
+    repeat (10) @(negedge clk);
+    reg_write(REG_CTRL, shadow[REG_CTRL] | 32'h8);
+    repeat (20) @(negedge clk);
+    reg_write(REG_CTRL, shadow[REG_CTRL] & ~32'h8);
+    epoch = FIRST_EPOCH + 64'd100 * 64'(INTERVAL);
+    reg_write(REG_EPOCH_LO, epoch[31:0]);
+    reg_write(REG_EPOCH_HI, epoch[63:32]);
+    vehicle_setup(epoch, 64'(INTERVAL), 4, 0, 1000000);
+    start_run();
+    wait_passes_within(4, START_LIMIT);
+    stop_counted();
+
+    // low beat held at a full buffer and taken by the flush
+    for (int i = 0; i < 20; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[2]) break;
+    end
+    if (!status[2]) fail("vehicle buffer never reported full");
+    for (int i = 0; i < 100 && (!veh_valid || veh_second); i++) @(negedge clk);
+    if (veh_second) fail("high beat of a sample held at a full vehicle buffer");
+    veh_run = 1'b0;
+    veh_low_only = 1'b1;
+    reg_write(REG_CTRL, shadow[REG_CTRL] | 32'h8);
+    wait_low_beat();
+    vehicle_stop();
+    reg_write(REG_CTRL, shadow[REG_CTRL] & ~32'h8);
+    epoch = FIRST_EPOCH + 64'd20 * 64'(INTERVAL);
+    reg_write(REG_EPOCH_LO, epoch[31:0]);
+    reg_write(REG_EPOCH_HI, epoch[63:32]);
+    vehicle_setup(epoch, 64'(INTERVAL), 4, 0, 1000000);
+    start_run();
+    wait_passes_within(4, START_LIMIT);
+    stop_counted();
+  endtask
+
+  task automatic test_interval();
+    interval_while_waiting();
+    core_restart();
+    interval_while_ahead();
+    core_restart();
+    flush_half_sample();
+  endtask
+
+  // RESULT PORT STALLS
+  // The partitions hold 16, 4, 1 and 0 channels, so that one partition stalls while the others still need
+  // their atmosphere words.
+  task automatic stall_uneven();
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 1000000);
+    queue_load(STALL_CHANNELS);
+    configure(1, STALL_CHANNELS, FIRST_EPOCH, INTERVAL);
+    res_ready = 1'b0;
+    start_run();
+    repeat ($urandom_range(900, 1100)) @(negedge clk);
+    res_ready = 1'b1;
+    wait_passes_within(6, DRAIN_LIMIT);
+    stop_counted();
+  endtask
+
+  task automatic stall_then_narrow();
+    int valid_before;
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 1000000);
+    queue_load(ALL_CHANNELS);
+    configure(1, ALL_CHANNELS, FIRST_EPOCH, INTERVAL);
+    start_run();
+    repeat ($urandom_range(200, 800)) @(negedge clk);
+    res_ready = 1'b0;
+    repeat ($urandom_range(2000, 4000)) @(negedge clk);
+    res_ready = 1'b1;
+    repeat (4000) @(negedge clk);
+
+    // one channel in each partition
+    live_write(REG_ENABLE_LO, CORNER_CHANNELS[31:0]);
+    live_write(REG_ENABLE_HI, CORNER_CHANNELS[63:32]);
+    wait_change();
+    valid_before = results_rate_valid;
+    wait_passes_within(sb_passes + 6, DRAIN_LIMIT);
+    if (results_rate_valid == valid_before) fail("no valid rate after the enables were narrowed");
+    stop_counted();
+  endtask
+
+  // With one channel in a partition, a pass frees its bank long before its result can leave, so many
+  // passes can wait for the port.
+  task automatic stall_sparse(logic [63:0] enable, bit narrow);
+    longint start;
+    int span;
+    logic [31:0] started;
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 1000000);
+    queue_load(enable | 64'h1);
+    configure(1, enable, FIRST_EPOCH, INTERVAL);
+    res_ready = 1'b0;
+    start_run();
+    start = cycle;
+    span = $urandom_range(3000, 6000);
+    if (narrow) begin
+      repeat ($urandom_range(300, 1200)) @(negedge clk);
+      live_write(REG_ENABLE_LO, 32'h1);
+    end
+    while (cycle - start < span) @(negedge clk);
+    res_ready = 1'b1;
+    reg_read(REG_PASS_COUNT, started);
+    wait_passes_within(started + 8, DRAIN_LIMIT);
+    if (narrow) wait_change();
+    stop_counted();
+  endtask
+
+  // MBIST requested while the passes of a stopped run still owe results
+  task automatic stall_bist();
+    logic [40:0] captured;
+    logic [31:0] stopped;
+    logic [31:0] status;
+    longint written;
+    int span;
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 40);
+    queue_load(ALL_CHANNELS);
+    configure(1, ALL_CHANNELS, FIRST_EPOCH, INTERVAL);
+    start_run();
+
+    // The stop frame is shifted in ahead, so that its update lands within a few hundred cycles of the stall.
+    stopped = shadow[REG_CTRL] & ~32'h1;
+    ring_shift_frame({1'b1, 2'b00, REG_CTRL, stopped}, captured);
+    ring_judge(captured);
+    wait_passes(1);
+    res_ready = 1'b0;
+    repeat ($urandom_range(0, 250)) @(negedge clk);
+    @(negedge ring_clk);
+    ring_pulse_update();
+    ring_wait(7);
+    shadow[REG_CTRL] = stopped;
+    ring_expect({1'b1, 2'b00, REG_CTRL, stopped}, stopped, 32'hF, 0, 0);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    written = cycle;
+
+    // done must wait for the results still owed
+    span = $urandom_range(4000, 6000);
+    repeat (span - 1000) @(negedge clk);
+    reg_read(REG_BIST_STATUS, status);
+    if (status[0]) fail($sformatf("BIST_STATUS %h while pass %0d still owes results", status, sb_passes));
+    while (cycle - written < span) @(negedge clk);
+    res_ready = 1'b1;
+    wait_quiet(QUIET_CYCLES);
+    if (sb_in_pass) fail($sformatf("results stopped in the middle of pass %0d", sb_passes));
+    sb_active = 1'b0;
+    reg_read(REG_PASS_COUNT, status);
+    if (status != 32'(sb_passes)) fail($sformatf("%0d passes started and %0d passes delivered", status, sb_passes));
+
+    // test result
+    for (int i = 0; i < 8 && !status[0]; i++) reg_read(REG_BIST_STATUS, status);
+    if (status[20:0] != 21'h1) fail($sformatf("BIST_STATUS %h after the stopped run, expected done without fail",
+                                              status));
+    reg_write(REG_BIST_CTRL, 32'h0);
+
+    // reload after the test
+    eph_forget();
+    vehicle_flush();
+    queue_load(ALL_CHANNELS);
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 1000000);
+    start_run();
+    wait_passes_within(3, START_LIMIT);
+    stop_counted();
+  endtask
+
+  task automatic test_stall();
+    stall_uneven();
+    core_restart();
+    stall_then_narrow();
+    core_restart();
+    stall_sparse(64'd1 << SINGLE_CHANNEL, 1'b0);
+    core_restart();
+    stall_sparse(SPREAD_CHANNELS, 1'b1);
+    core_restart();
+    stall_bist();
+  endtask
+
   // GOLDEN VECTORS
   logic [63:0] golden_channel [256 * 48];
   logic [63:0] golden_atmos [256 * 8];
@@ -2029,6 +2358,9 @@ module prp_tb;
     veh_second = 1'b0;
     veh_junk = 0;
     veh_junk_wait = 0;
+    veh_wobble = 1'b0;
+    veh_low_only = 1'b0;
+    veh_times.delete();
     veh_base = FIRST_EPOCH;
     veh_step = 64'(INTERVAL);
     veh_elements = 1;
@@ -2047,6 +2379,7 @@ module prp_tb;
     sb_in_pass = 1'b0;
     sb_passes = 0;
     sb_change_pending = 1'b0;
+    sb_undecided = 1'b0;
     for (int a = 0; a < channels; a++) shadow[a] = '0;
     eph_queue.delete();
     eph_forget();
@@ -2057,6 +2390,10 @@ module prp_tb;
     case (test_name)
       "workload", "partial", "fewchan", "idle", "mbist": limit_us = 60.0;
       "ring": limit_us = 80.0;
+      "interval": limit_us = 100.0;
+      "stall": limit_us = 150.0;
+      "restart": limit_us = 220.0;
+      "backpressure": limit_us = 270.0;
       default: limit_us = 120.0;
     endcase
     fork
@@ -2075,15 +2412,25 @@ module prp_tb;
       "partial": test_partial();
       "idle": test_idle();
       "ephupdate": test_ephupdate();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        core_restart();
+        test_stall();
+      end
       "ring": test_ring();
-      "restart": test_restart();
+      "restart": begin
+        test_restart();
+        core_restart();
+        test_interval();
+      end
       "mbist": test_mbist();
       "fewchan": test_fewchan();
       "live": test_live();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "interval": test_interval();
+      "stall": test_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge clk);

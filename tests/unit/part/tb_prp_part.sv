@@ -182,7 +182,9 @@ module tb_prp_part;
 
   // DOWN BUS DRIVER
   // Pass words have priority, then atmosphere words, then writes, as at the
-  // top. A word waits for its credit, and field 5 for its issue window.
+  // top. A word waits for its credit, and field 5 for its issue window. A
+  // pass's atmosphere words follow its field 0, as the top sends them once
+  // the pass is fixed.
   typedef struct {
     logic [2:0]  op;
     logic [9:0]  addr;
@@ -193,10 +195,10 @@ module tb_prp_part;
   word_t pass_queue [$];
   word_t atmos_queue [$];
   word_t write_queue [$];
-  word_t atmos_staged [$];      // a pass's words, released by its field 5
+  word_t atmos_staged [$];      // a pass's words, released by its field 0
   int    staged_count [$];
   int    write_credits = 4;
-  int    atmos_credits = 4;
+  int    atmos_credits = ATM_DEPTH;
   int    field5_cycle [$];
 
   always @(negedge clk) begin
@@ -211,11 +213,12 @@ module tb_prp_part;
     if (rst_n && pass_queue.size() != 0 && pass_queue[0].not_before <= cycle) begin
       word = pass_queue.pop_front();
       sent = 1'b1;
-      if (word.addr[2:0] == 3'd5) begin
-        field5_cycle.push_back(cycle);
+      if (word.addr[2:0] == 3'd0) begin
         for (int count = staged_count.pop_front(); count > 0; count--)
           atmos_queue.push_back(atmos_staged.pop_front());
       end
+      if (word.addr[2:0] == 3'd5)
+        field5_cycle.push_back(cycle);
     end else if (rst_n && atmos_queue.size() != 0 && atmos_credits > 0) begin
       word = atmos_queue.pop_front();
       atmos_credits--;
@@ -583,7 +586,7 @@ module tb_prp_part;
     wait_idle(2000);
 
     check(results == predicted, $sformatf("%0d results for %0d predicted", results, predicted));
-    check(write_credits == 4 && atmos_credits == 4, "credits not returned");
+    check(write_credits == 4 && atmos_credits == ATM_DEPTH, "credits not returned");
     check(scan_out == 4'd0, "scan_out not tied");
     $display("cycle %0d: %0d results, %0d with rates, %0d errors", cycle, results, rate_results, errors);
     if (errors == 0)

@@ -13,7 +13,8 @@ module tb_prp_atm;
   logic         epoch_valid;
   logic [39:0]  epoch_value;
   logic         epoch_ready;
-  logic         pass_start;
+  logic         pass_fix;
+  logic         pass_room;
   logic [63:0]  pass_epoch;
   logic [63:0]  pass_enable;
   logic         atm_valid;
@@ -38,7 +39,8 @@ module tb_prp_atm;
     .epoch_valid    (epoch_valid),
     .epoch_value    (epoch_value),
     .epoch_ready    (epoch_ready),
-    .pass_start     (pass_start),
+    .pass_fix       (pass_fix),
+    .pass_room      (pass_room),
     .pass_epoch     (pass_epoch),
     .pass_enable    (pass_enable),
     .atm_valid      (atm_valid),
@@ -131,11 +133,13 @@ module tb_prp_atm;
   // Slot order: the s-th enabled channel of each partition, partitions in turn.
   task automatic start_pass(logic [63:0] epoch, logic [63:0] enable, logic [5:0] racing_sat, logic racing);
     int rank [4];
-    pass_start  = 1'b1;
+    while (!pass_room)
+      @(negedge clk);
+    pass_fix    = 1'b1;
     pass_epoch  = epoch;
     pass_enable = enable;
     @(negedge clk);
-    pass_start = 1'b0;
+    pass_fix = 1'b0;
     for (int slot = 0; slot < 16; slot++) begin
       for (int part = 0; part < 4; part++) begin
         int seen;
@@ -201,7 +205,7 @@ module tb_prp_atm;
     commit_coef  = '0;
     epoch_valid  = 1'b0;
     epoch_value  = '0;
-    pass_start   = 1'b0;
+    pass_fix     = 1'b0;
     pass_epoch   = '0;
     pass_enable  = '0;
     reference_epoch = '0;

@@ -1,5 +1,7 @@
 // Unit testbench of the down bus.
-module tb_prp_down;
+module tb_prp_down
+  import prp_pkg::ATM_DEPTH;
+;
 
   logic clk = 1'b0;
   always #0.5 clk = !clk;
@@ -256,7 +258,7 @@ module tb_prp_down;
         credit_stall[part] = !credit_stall[part];
       down_wr_credit[part]  = 1'b0;
       down_atm_credit[part] = 1'b0;
-      if (wr_held[part] > 4 || atm_held[part] > 4) begin
+      if (wr_held[part] > 4 || atm_held[part] > ATM_DEPTH) begin
         $display("ERROR partition %0d holds %0d writes and %0d atmosphere words", part,
                  wr_held[part], atm_held[part]);
         errors++;

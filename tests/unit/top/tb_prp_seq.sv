@@ -32,9 +32,13 @@ module tb_prp_seq;
   logic        down_busy;
   logic        merge_busy;
   logic [3:0]  down_pending;
+  logic        atm_room;
+  logic        merge_room;
   logic        pos_req;
   logic [63:0] pos_epoch;
   logic [1:0]  pos_elem;
+  logic        pos_cancel;
+  logic        pos_commit;
   logic        pos_pending;
   logic        pos_valid;
   logic [39:0] pos_x;
@@ -45,7 +49,7 @@ module tb_prp_seq;
   logic [2:0]  hdr_field;
   logic [63:0] hdr_data;
   logic [63:0] hdr_enable;
-  logic        pass_start;
+  logic        pass_fix;
   logic [63:0] pass_epoch;
   logic [63:0] pass_enable;
   logic        pass_push;
@@ -62,10 +66,16 @@ module tb_prp_seq;
 
   prp_seq dut (.*);
 
+  // The pass start has no port of its own, since field 5 marks it.
+  logic pass_start;
+
+  assign pass_start = dut.start_now;
+
   int errors;
 
   // TRAJECTORY MODEL
   int pos_delay;
+  int cancels;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -74,7 +84,10 @@ module tb_prp_seq;
       pos_delay   <= 0;
     end else begin
       pos_valid <= 1'b0;
-      if (pos_req) begin
+      if (pos_cancel) begin
+        pos_pending <= 1'b0;
+        cancels++;
+      end else if (pos_req) begin
         if (pos_pending) begin
           $display("ERROR position request while one is pending");
           errors++;
@@ -142,6 +155,48 @@ module tb_prp_seq;
     end
   end
 
+  // EVALUATOR AND MERGE ROOM
+  // Each is taken away now and then. The sequencer registers them, so a pass
+  // may only be fixed with both high at the edge before.
+  logic room_before;
+  logic pos_commit_next;
+
+  always @(negedge clk) begin
+    atm_room   <= $urandom_range(7) != 0;
+    merge_room <= $urandom_range(5) != 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && pass_fix && !room_before) begin
+      $display("ERROR pass fixed without room in the evaluator or the merge");
+      errors++;
+    end
+    if (rst_n && pos_commit != pos_commit_next) begin
+      $display("ERROR position commit does not follow the fix");
+      errors++;
+    end
+    room_before <= atm_room && merge_room;
+  end
+
+  // SETTING OF EACH PASS
+  // A pass uses the setting at its fix, and the scales that its field 4
+  // carried.
+  logic [31:0] fix_interval;
+  logic [1:0]  fix_count_m1;
+  logic [63:0] fix_enable;
+  logic [63:0] fix_scales;
+
+  always @(posedge clk) begin
+    pos_commit_next <= pass_fix;
+    if (rst_n && pass_fix) begin
+      fix_interval = interval;
+      fix_count_m1 = element_count_m1;
+      fix_enable   = enable;
+    end
+    if (rst_n && hdr_valid && hdr_ready && hdr_field == 3'd4)
+      fix_scales = hdr_data;
+  end
+
   // PASS CHECKS
   logic [63:0] expected_epoch;
   logic [1:0]  expected_elem;
@@ -181,22 +236,24 @@ module tb_prp_seq;
     end
     if (rst_n && pass_start) begin
       logic [1:0] elem;
-      elem = first_pass ? 2'd0 : 2'((int'(expected_elem) + 1) % (int'(element_count_m1) + 1));
+      elem = first_pass ? 2'd0 : 2'((int'(expected_elem) + 1) % (int'(fix_count_m1) + 1));
       if (!first_pass)
-        expected_epoch = expected_epoch + 64'(interval);
-      expected_clear = first_pass || interval != previous_interval
-                       || element_count_m1 != previous_count_m1
-                       || {carrier_scale, code_scale} != previous_scales;
+        expected_epoch = expected_epoch + 64'(fix_interval);
+      if (targets == '0)
+        fix_scales = previous_scales;
+      expected_clear = first_pass || fix_interval != previous_interval
+                       || fix_count_m1 != previous_count_m1
+                       || fix_scales != previous_scales;
       expected_part_clear = {4{expected_clear}} | ~previous_targets;
-      if (pass_epoch != expected_epoch || pass_enable != enable) begin
+      if (pass_epoch != expected_epoch || pass_enable != fix_enable) begin
         $display("ERROR pass %0d epoch %h enable %h, expected %h %h", passes, pass_epoch,
-                 pass_enable, expected_epoch, enable);
+                 pass_enable, expected_epoch, fix_enable);
         errors++;
       end
       if (targets != '0
           && (words[0] != expected_epoch || words[1] != {24'd0, expected_epoch[39:0] ^ {38'd0, elem}}
               || words[2] != {24'd0, ~expected_epoch[39:0]} || words[3] != {24'd0, expected_epoch[39:0] + 40'd7}
-              || words[4] != {carrier_scale, code_scale}
+              || words[4] != fix_scales
               || words[5] != {9'd0, expected_part_clear, expected_clear, elem, 16'd0, rate_recip})) begin
         $display("ERROR pass %0d words %h %h %h %h %h %h", passes, words[0], words[1], words[2],
                  words[3], words[4], words[5]);
@@ -221,12 +278,12 @@ module tb_prp_seq;
       end
       expected_elem     = elem;
       previous_targets  = targets;
-      previous_scales   = {carrier_scale, code_scale};
-      previous_interval = interval;
-      previous_count_m1 = element_count_m1;
+      previous_scales   = fix_scales;
+      previous_interval = fix_interval;
+      previous_count_m1 = fix_count_m1;
       first_pass        = 1'b0;
       last_start        = cycle;
-      last_window       = window_of(enable);
+      last_window       = window_of(fix_enable);
       passes++;
       run_index++;
     end
@@ -256,6 +313,10 @@ module tb_prp_seq;
     end else if (bist_go) begin
       if ((part_gate_enable & part_clock_on) != 4'hf || !top_clock_on) begin
         $display("ERROR MBIST started with a clock off");
+        errors++;
+      end
+      if (up_bank_busy != '0 || up_busy != '0) begin
+        $display("ERROR MBIST started while a pass was in progress");
         errors++;
       end
       bist_engine_done <= '0;
@@ -323,6 +384,7 @@ module tb_prp_seq;
     rate_recip       = 32'h5555_6666;
     enable           = '1;
     bist_start       = 1'b0;
+    cancels          = 0;
     part_rst_n       = '0;
     up_valid         = '0;
     up_credit        = '0;
@@ -364,6 +426,16 @@ module tb_prp_seq;
     run_passes(3, 0);
     run_passes(2, 1);
 
+    // Interval change while a pass waits for its position, which cancels the
+    // request
+    wait (dut.state == dut.POSITION);
+    interval = 32'd555;
+    run_passes(3, 0);
+    if (cancels == 0) begin
+      $display("ERROR no position request was cancelled");
+      errors++;
+    end
+
     // One partition with two channels: the bank rule stretches the passes
     after_start();
     enable     = 64'h0000_0000_0003_0000;
@@ -395,6 +467,18 @@ module tb_prp_seq;
     repeat (1200) @(negedge clk);
     wait_closed("after the second run");
 
+    // MBIST started with passes still in progress waits for them
+    start_run(64'h0000_0000_0001_0000);
+    run_passes(2, 0);
+    run = 1'b0;
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    while (!bist_done)
+      @(negedge clk);
+    repeat (1200) @(negedge clk);
+    wait_closed("after the MBIST behind passes");
+
     // MBIST start opens every gate first
     bist_start = 1'b1;
     @(negedge clk);
@@ -406,7 +490,7 @@ module tb_prp_seq;
     end
     wait_closed("after MBIST");
 
-    if (errors == 0 && passes == 32)
+    if (errors == 0 && passes == 37)
       $display("PASS tb_prp_seq: %0d passes", passes);
     else
       $display("FAIL tb_prp_seq: %0d errors in %0d passes", errors, passes);

@@ -13,6 +13,8 @@ module tb_prp_traj;
   logic         pos_req;
   logic [63:0]  pos_epoch;
   logic [1:0]   pos_elem;
+  logic         pos_cancel;
+  logic         pos_commit;
   logic         pos_pending;
   logic         pos_valid;
   logic [39:0]  pos_x;
@@ -34,6 +36,8 @@ module tb_prp_traj;
     .pos_req         (pos_req),
     .pos_epoch       (pos_epoch),
     .pos_elem        (pos_elem),
+    .pos_cancel      (pos_cancel),
+    .pos_commit      (pos_commit),
     .pos_pending     (pos_pending),
     .pos_valid       (pos_valid),
     .pos_x           (pos_x),
@@ -52,10 +56,27 @@ module tb_prp_traj;
   );
 
   // REFERENCE MODEL
+  // Samples taken since the last commit go back to the front of the buffer
+  // on a cancel, and the current samples return to their committed copy.
   logic [255:0] sent [$];
+  logic [255:0] taken [$];
   logic [255:0] current [4];
+  logic [255:0] committed [4];
   int           errors;
   int           checked;
+
+  function automatic void model_commit();
+    taken.delete();
+    for (int elem = 0; elem < 4; elem++)
+      committed[elem] = current[elem];
+  endfunction
+
+  function automatic void model_cancel();
+    while (taken.size() != 0)
+      sent.push_front(taken.pop_back());
+    for (int elem = 0; elem < 4; elem++)
+      current[elem] = committed[elem];
+  endfunction
 
   function automatic logic [39:0] axis_position(logic [255:0] word, int axis, logic [63:0] epoch);
     logic [63:0]        delta;
@@ -95,7 +116,13 @@ module tb_prp_traj;
     veh_valid = 1'b0;
   endtask
 
-  task automatic request(logic [63:0] epoch, logic [1:0] elem);
+  task automatic pulse(ref logic signal);
+    signal = 1'b1;
+    @(negedge clk);
+    signal = 1'b0;
+  endtask
+
+  task automatic request(logic [63:0] epoch, logic [1:0] elem, bit commit = 1'b1);
     logic [39:0] expected [3];
     int          cycles;
     pos_req   = 1'b1;
@@ -107,7 +134,7 @@ module tb_prp_traj;
       @(negedge clk);
     while (sent.size() != 0 && {sent[0][55:0], 8'd0} <= epoch) begin
       current[sent[0][57:56]] = sent[0];
-      void'(sent.pop_front());
+      taken.push_back(sent.pop_front());
     end
     for (int axis = 0; axis < 3; axis++)
       expected[axis] = axis_position(current[elem], axis, epoch);
@@ -126,6 +153,31 @@ module tb_prp_traj;
       errors++;
     end
     checked++;
+    if (commit) begin
+      pulse(pos_commit);
+      model_commit();
+    end
+  endtask
+
+  // A request for a later epoch is cancelled, either while it still takes
+  // samples or after its position, and the pass asks again for an earlier
+  // epoch, as after a write that shortens the interval.
+  task automatic cancelled_request(logic [63:0] late_epoch, logic [63:0] epoch, logic [1:0] elem, bit early);
+    pos_req   = 1'b1;
+    pos_epoch = late_epoch;
+    pos_elem  = elem;
+    @(negedge clk);
+    pos_req = 1'b0;
+    if (early) begin
+      repeat ($urandom_range(1, 12)) @(negedge clk);
+    end else begin
+      while (!pos_valid)
+        @(negedge clk);
+    end
+    pulse(pos_cancel);
+    while (pos_pending)
+      @(negedge clk);
+    request(epoch, elem);
   endtask
 
   // TEST SEQUENCE
@@ -139,11 +191,15 @@ module tb_prp_traj;
     flush     = 1'b0;
     veh_valid = 1'b0;
     veh_data  = '0;
-    pos_req   = 1'b0;
-    pos_epoch = '0;
-    pos_elem  = '0;
-    for (int elem = 0; elem < 4; elem++)
-      current[elem] = '0;
+    pos_req    = 1'b0;
+    pos_cancel = 1'b0;
+    pos_commit = 1'b0;
+    pos_epoch  = '0;
+    pos_elem   = '0;
+    for (int elem = 0; elem < 4; elem++) begin
+      current[elem]   = '0;
+      committed[elem] = '0;
+    end
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     run   = 1'b1;
@@ -172,6 +228,24 @@ module tb_prp_traj;
       end
     join
 
+    // Cancelled requests, each followed by one for an earlier epoch
+    request({sent[sent.size()-1][55:0], 8'd0} - 64'd1, 2'd3);
+    for (int index = 0; index < 24; index++) begin
+      logic [255:0] word;
+      sample_time += 56'($urandom_range(1, 4000));
+      word = random_sample(sample_time);
+      word[57:56] = 2'($urandom_range(3));
+      sent.push_back(word);
+      send_sample(word);
+    end
+    for (int index = 0; index < 6; index++) begin
+      logic [63:0] epoch;
+      logic [63:0] late_epoch;
+      epoch      = {sent[0][55:0], 8'd0} + 64'($urandom_range(0, 255));
+      late_epoch = {sent[$urandom_range(1, sent.size() - 1)][55:0], 8'd0} - 64'd1;
+      cancelled_request(late_epoch, epoch, 2'($urandom_range(3)), 1'(index % 2));
+    end
+
     // Full buffer
     request({sent[sent.size()-1][55:0], 8'd0} - 64'd1, 2'd0);
     for (int index = 0; index < 63; index++) begin
@@ -196,10 +270,24 @@ module tb_prp_traj;
     end
     send_sample(random_sample(56'h1234));
     flush = 1'b0;
+
+    // and a low beat taken before it
+    veh_valid = 1'b1;
+    veh_data  = '1;
+    while (!veh_accept_ready)
+      @(negedge clk);
+    @(negedge clk);
+    veh_valid = 1'b0;
+    flush     = 1'b1;
+    repeat (3) @(negedge clk);
+    flush = 1'b0;
     run   = 1'b1;
     sent.delete();
-    for (int elem = 0; elem < 4; elem++)
-      current[elem] = '0;
+    taken.delete();
+    for (int elem = 0; elem < 4; elem++) begin
+      current[elem]   = '0;
+      committed[elem] = '0;
+    end
     sample_time = 56'h200;
     for (int index = 0; index < 4; index++) begin
       logic [255:0] word;
