@@ -230,33 +230,40 @@ module prp_traj (
   assign pop            = read_returning && head_not_later;
 
   // CURRENT SAMPLES
-  // The committed copy is what a cancelled request returns to.
+  // A cancel leaves the current samples alone and marks every element as
+  // restored, which reads the committed copy until the element's next pop.
+  // The pop's wide compare then drives only the enables of the current
+  // samples, as without the committed copy.
   sample_t    current [4];
   logic [3:0] current_valid;
   sample_t    committed [4];
   logic [3:0] committed_valid;
+  logic [3:0] restored;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
       current_valid   <= '0;
       committed_valid <= '0;
+      restored        <= '0;
     end else begin
-      if (cancel)
-        current_valid <= committed_valid;
-      else if (pop)
+      if (pop)
         current_valid[head_elem] <= 1'b1;
-      if (commit && !cancel)
-        committed_valid <= current_valid;
+      for (int elem = 0; elem < 4; elem++) begin
+        if (cancel)
+          restored[elem] <= 1'b1;
+        else if (pop && head_elem == 2'(elem))
+          restored[elem] <= 1'b0;
+        if (commit && !cancel && !restored[elem])
+          committed_valid[elem] <= current_valid[elem];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int elem = 0; elem < 4; elem++) begin
-      if (cancel)
-        current[elem] <= committed[elem];
-      else if (pop && head_elem == 2'(elem))
+      if (pop && head_elem == 2'(elem))
         current[elem] <= head_sample;
-      if (commit && !cancel)
+      if (commit && !cancel && !restored[elem])
         committed[elem] <= current[elem];
     end
   end
@@ -265,9 +272,14 @@ module prp_traj (
   // The product v x dq is formed four bits of dq a cycle, seven steps an
   // axis, since a position is needed once a pass. The accumulator keeps
   // product bits 51:24 and the last nibble shifted out gives bits 23:20.
-  // The chosen sample stays put while the request is pending, so it is not
-  // copied.
+  // The chosen sample is read a cycle after the head decision, with dq and
+  // its position and velocity copied then, so that neither the head compare
+  // nor the element select reaches the multiply.
   sample_t            chosen;
+  logic               load_chosen;
+  logic [3:0]         chosen_valid;
+  logic [23:0]        chosen_vel [3];
+  logic [39:0]        chosen_pos [3];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [43:0]        delta_t;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -289,19 +301,44 @@ module prp_traj (
   logic [39:0]        new_pos;
 
   assign compute_start = read_returning && !head_not_later;
-  assign chosen        = current_valid[request_elem] ? current[request_elem] : '0;
-  assign delta_t       = request_epoch[43:0] - {chosen.time_low, 8'd0};
+  assign chosen_valid  = (restored & committed_valid) | (~restored & current_valid);
+
+  always_comb begin
+    chosen = '0;
+    if (chosen_valid[request_elem])
+      chosen = restored[request_elem] ? committed[request_elem] : current[request_elem];
+  end
+
+  assign delta_t = request_epoch[43:0] - {chosen.time_low, 8'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run || cancel)
+      load_chosen <= 1'b0;
+    else
+      load_chosen <= compute_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_chosen) begin
+      chosen_vel[0] <= chosen.vel_x;
+      chosen_vel[1] <= chosen.vel_y;
+      chosen_vel[2] <= chosen.vel_z;
+      chosen_pos[0] <= chosen.pos_x;
+      chosen_pos[1] <= chosen.pos_y;
+      chosen_pos[2] <= chosen.pos_z;
+    end
+  end
 
   always_comb begin
     case (axis)
-      2'd1:    axis_vel = chosen.vel_y;
-      2'd2:    axis_vel = chosen.vel_z;
-      default: axis_vel = chosen.vel_x;
+      2'd1:    axis_vel = chosen_vel[1];
+      2'd2:    axis_vel = chosen_vel[2];
+      default: axis_vel = chosen_vel[0];
     endcase
     case (axis)
-      2'd1:    axis_pos = chosen.pos_y;
-      2'd2:    axis_pos = chosen.pos_z;
-      default: axis_pos = chosen.pos_x;
+      2'd1:    axis_pos = chosen_pos[1];
+      2'd2:    axis_pos = chosen_pos[2];
+      default: axis_pos = chosen_pos[0];
     endcase
   end
 
@@ -320,7 +357,7 @@ module prp_traj (
       computing <= 1'b0;
       step      <= '0;
       axis      <= '0;
-    end else if (compute_start) begin
+    end else if (load_chosen) begin
       computing <= 1'b1;
       step      <= '0;
       axis      <= '0;
@@ -335,7 +372,7 @@ module prp_traj (
   end
 
   always_ff @(posedge clk) begin
-    if (compute_start)
+    if (load_chosen)
       delta_q <= delta_t[43:16];
     if (computing) begin
       product_high <= product_next;
@@ -380,7 +417,7 @@ module prp_traj (
       pos_valid <= finishing && finish_axis == 2'd2;
   end
 
-  assign pos_pending = waiting || computing || finishing || pos_valid;
+  assign pos_pending = waiting || load_chosen || computing || finishing || pos_valid;
   assign busy        = write_pending || read_returning || pos_pending;
 
 endmodule
