@@ -477,9 +477,12 @@ A fixed pass always starts, also when ``run`` is cleared after the fix. A
 write to INTERVAL, CTRL or ENABLE that lands before the pass is fixed
 cancels the position request and prepares the pass again. The samples that a
 request takes stay in the buffer until the pass is fixed. The buffer keeps a
-committed head and a committed copy of the four current samples, and a
-cancel returns the head and the current samples to them, so the pass takes
-exactly the samples up to its new epoch. Fixing, or clearing ``run``, commits
+committed head and a committed copy of the four current samples. A cancel
+returns the head to the committed one and marks every element as restored,
+so that it reads the committed copy until its next pop, and the pass takes
+exactly the samples up to its new epoch. The current samples themselves are
+loaded only by pops, which keeps the head compare off their data inputs. The
+interpolator copies the chosen sample a cycle after the head decision. Fixing, or clearing ``run``, commits
 them and frees their entries. A request that has taken all 64 entries is
 committed at once, since no later sample could enter to end it. A flush
 clears the pointers, both copies of the current samples and the beat pairing.

@@ -1865,6 +1865,8 @@ module prp_tb;
     stop_run();
   endtask
 
+  bit shift_done;
+
   task automatic test_reset_both();
     logic [40:0] captured;
     vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 4, 0, 1000000);
@@ -1875,21 +1877,24 @@ module prp_tb;
     repeat ($urandom_range(0, 3000)) @(negedge clk);
 
     // both resets while a frame is shifting
+    shift_done = 1'b0;
     fork
-      ring_shift_frame({1'b1, 2'b00, REG_INTERVAL, 32'h1234_5678}, captured);
       begin
-        repeat ($urandom_range(1, 30)) @(negedge ring_clk);
-        off_edge_delay();
-        $display("%0t both resets", $time);
-        core_reset_begin(QUARTER_CHANNELS);
-        #($urandom_range(0, 3000) / 1000.0);
-        ring_rst_n = 1'b0;
-        #(RESET_NS);
-        rst_n = 1'b1;
-        #($urandom_range(0, 3000) / 1000.0);
-        ring_rst_n = 1'b1;
+        ring_shift_frame({1'b1, 2'b00, REG_INTERVAL, 32'h1234_5678}, captured);
+        shift_done = 1'b1;
       end
-    join
+    join_none
+    repeat ($urandom_range(1, 30)) @(negedge ring_clk);
+    off_edge_delay();
+    $display("%0t both resets", $time);
+    core_reset_begin(QUARTER_CHANNELS);
+    #($urandom_range(0, 3000) / 1000.0);
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #($urandom_range(0, 3000) / 1000.0);
+    ring_rst_n = 1'b1;
+    wait (shift_done);
     ring_pending = 1'b0;
     repeat (2) @(negedge ring_clk);
     ring_flush();
@@ -2327,6 +2332,106 @@ module prp_tb;
     else $display("golden vectors: 1024 cases agree with the reference functions");
   endtask
 
+  // RUNS
+  // Each run has an initial block of its own, so that the simulator builds
+  // each as a routine of its own rather than one routine with every test.
+  int run_code = 0;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_code == 1);
+    test_full(ALL_CHANNELS, 16, 1'b1);
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 2);
+    test_partial();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 3);
+    test_idle();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 4);
+    test_ephupdate();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 5);
+    test_backpressure();
+    core_restart();
+    test_stall();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 6);
+    test_ring();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 7);
+    test_restart();
+    core_restart();
+    test_interval();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 8);
+    test_mbist();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 9);
+    test_fewchan();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 10);
+    test_live();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 11);
+    test_reset_core();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 12);
+    test_reset_ring();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 13);
+    test_reset_both();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 14);
+    test_interval();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_code == 15);
+    test_stall();
+    run_done = 1'b1;
+  end
+
   // MAIN
   initial begin
     real limit_us;
@@ -2408,31 +2513,24 @@ module prp_tb;
     initial_reset();
     $display("%0t test %s starts, LANES = %0d", $time, test_name, LANES);
     case (test_name)
-      "workload": test_full(ALL_CHANNELS, 16, 1'b1);
-      "partial": test_partial();
-      "idle": test_idle();
-      "ephupdate": test_ephupdate();
-      "backpressure": begin
-        test_backpressure();
-        core_restart();
-        test_stall();
-      end
-      "ring": test_ring();
-      "restart": begin
-        test_restart();
-        core_restart();
-        test_interval();
-      end
-      "mbist": test_mbist();
-      "fewchan": test_fewchan();
-      "live": test_live();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "interval": test_interval();
-      "stall": test_stall();
+      "workload": run_code = 1;
+      "partial": run_code = 2;
+      "idle": run_code = 3;
+      "ephupdate": run_code = 4;
+      "backpressure": run_code = 5;
+      "ring": run_code = 6;
+      "restart": run_code = 7;
+      "mbist": run_code = 8;
+      "fewchan": run_code = 9;
+      "live": run_code = 10;
+      "reset_core": run_code = 11;
+      "reset_ring": run_code = 12;
+      "reset_both": run_code = 13;
+      "interval": run_code = 14;
+      "stall": run_code = 15;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (run_code != 0) wait (run_done);
     repeat (20) @(negedge clk);
     finish_bench();
   end
