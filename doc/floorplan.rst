@@ -4,9 +4,10 @@ Keila-PRP floorplan
 The die holds the four partitions ``u_part0`` to ``u_part3`` in a row, west to
 east, with the top's own logic in a west column, a north strip, a south
 channel, the channels between the partitions and an east column. Every size
-below follows from the synthesized netlists, so the scripts recompute the
-outlines from the netlist and these numbers are those of the current
-synthesis (LANES = 3).
+below follows from the synthesized netlists. The partition's outline was
+derived from the netlist of synth-2 and is now kept, since the top's die and
+the area goals follow it, and the floorplan script reports how full a later
+netlist makes it.
 
 Partition
 ---------
@@ -46,6 +47,13 @@ tall. With a 0.54 um inset on each side and the width rounded up to 0.432 um
 buffers 52.6% (cts-part-6). With the Kogge-Stone adders of the RTL freeze the
 outline was 143.856 x 210.600 um, and the routed partition read 52.4% by
 ``check_utilization.tcl`` (route-part-2).
+
+The outline is kept for later netlists. The floorplan script still sizes
+the core by the rule above and prints that size beside the kept one, and it
+stops if a netlist would fill the kept core to more than 54.5%. The port
+fault fixes added 1.0% of synthesized cell area (11,612 um2), and sized afresh (ms-9's first
+partition) the outline became 141.264 x 206.280 um, 240 um2 over the
+specification's area goal.
 
 The first estimate of 88 x 129 um assumed 26,000 cells. The netlist has 3.4
 times as many, mostly because the lane multipliers and the rate history are

@@ -71,9 +71,13 @@ that is not kept. Every phase failed, with these first messages:
 CI on 510ca11 (fn-6, ``.ci/run`` in a clean clone beside the layout run of
 ms-9) passed: bench 16 of 16, coverage 99.73% of lines and 99.47% of
 branches, mutants 28 of 30 and 17 of 20 in control. It took 1,772 s, against
-about 660 s before, because the bench's main coroutine doubled to 46 MB of
-C++ and every mutant builds it again, and because the machine was shared with
-the layout run.
+about 660 s before. Verilator had built every test of the bench into the main
+block's coroutine, which doubled to 46 MB of C++ with the new phases, and
+every mutant builds the bench again. Each run now starts from an initial block
+of its own, and the double reset, whose fork-join the split code could not
+build, waits for its frame with a flag. The bench then built and ran in 50 s
+instead of 653 s, with the same figures, and CI on 1320f3b (fn-7, beside the
+top's layout) passed in 802 s with the same mutant results.
 
 Mutant survivors
 ----------------

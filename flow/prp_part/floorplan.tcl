@@ -26,10 +26,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_area [expr {($cell_area * $growth + $macro_area) / ($utilization - $tap_share)}]
 set inset 0.54
 set core_width [expr {sqrt($core_area / $aspect)}]
-set width [expr {0.432 * ceil(($core_width + 2 * $inset) / 0.432)}]
-set height [expr {1.08 * ceil(($core_area / ($width - 2 * $inset) + 2 * $inset) / 1.08)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um" \
-  $cell_area $macro_area $width $height]
+set sized_width [expr {0.432 * ceil(($core_width + 2 * $inset) / 0.432)}]
+set sized_height [expr {1.08 * ceil(($core_area / ($sized_width - 2 * $inset) + 2 * $inset) / 1.08)}]
+
+# The outline that this rule gave for the netlist of synth-2 is kept, since the top's die and the
+# specification's area goal follow it. A later netlist may fill it to 1.5 points over 53%, and
+# ms-9's first partition, sized afresh, broke the goal by 240 um2.
+set width 140.832
+set height 205.200
+set filled [expr {($cell_area * $growth + $macro_area) / (($width - 2 * $inset) * ($height - 2 * $inset)) \
+  + $tap_share}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, sized %.3f x %.3f um, kept %.3f x %.3f um at %.1f%%" \
+  $cell_area $macro_area $sized_width $sized_height $width $height [expr {100.0 * $filled}]]
+if {$filled > $utilization + 0.015} {
+  error [format "floorplan: the netlist fills the kept outline to %.1f%%" [expr {100.0 * $filled}]]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $inset $inset [expr {$width - $inset}] [expr {$height - $inset}]]
