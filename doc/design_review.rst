@@ -16,7 +16,8 @@ came from writing the down bus testbench. Cases 38 to 42 came from
 simulations of release 1.0 with legal port inputs that its bench had not
 tried. Their fixes changed the pass sequencer, the trajectory buffer and the
 partitions' issue rule, and the changed specification and interface were read
-once more with only the requirements, which gave cases 43 to 48. Every case below held for the plan as first written, and
+once more with only the requirements, which gave cases 43 to 48. Cases 49 and
+50 came from the layout runs of those fixes. Every case below held for the plan as first written, and
 the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
@@ -440,3 +441,22 @@ must show the fix.
      - None in the RTL. Passes wait until the test is done, and the
        interface says so.
      - not covered by a test
+   * - 49
+     - The first form of the cancel loaded the committed copy into the
+       current samples, and synthesis made the head compare the select of
+       all 912 of their muxes (-170.9 ps on the top's global routes in
+       ms-9).
+     - high
+     - A cancel marks the elements as restored, and they read the committed
+       copy until their next pop. The chosen sample is copied a cycle after
+       the head decision.
+     - the next top layout's global routes; ``tests/unit/top`` (trajectory)
+   * - 50
+     - The partition's floorplan sized the outline afresh from each netlist,
+       so the fixes' 1.0% more cell area gave a 29,140 um2 die against the
+       specification's 28,900, and the top's die followed it (so-part-17).
+     - medium
+     - The outline is kept at 140.832 x 205.200 um, and the floorplan stops
+       if a netlist would fill it past 54.5%.
+     - CI's placement and floorplan check of the partition, the next
+       sign-off's goals

@@ -5,9 +5,11 @@ Keila-PRP is delivered as the hard block ``prp_top``, 638.496 x 238.680 um in
 ASAP7, timed for 1.0 GHz at SS (0.63 V, 100 C). It contains four instances of
 the hardened partition ``prp_part`` and three SRAMs of its own, and it has its
 own supply grid up to M9 and its own bump array. Every measured figure
-below names the run that gave it, as listed in the run table (Runs). This
-is release 1.0 (commit ff2b5ea), signed off at both levels by ms-8, and the
-open items are listed at the end.
+below names the run that gave it, as listed in the run table (Runs). The
+figures are those of release 1.0 (commit ff2b5ea), signed off at both levels
+by ms-8. The RTL that mends release 1.0's port faults changes the ports'
+behaviour only as Keila-PRP interface states, and it is not signed off yet
+(Open items).
 
 Outline and placement
 ---------------------
@@ -481,6 +483,10 @@ timing and every project check passed, and ``make handoff`` wrote all 24 files
 with their manifest from its final databases (Runs, section Sign-off 8).
 Open items:
 
+* Release 1.0 has five faults at its ports with legal inputs (Keila-PRP
+  design review, cases 38 to 42). The RTL after it mends them, but its
+  layout has not been signed off (Runs, section Sign-off 9), so no views of
+  it can be delivered yet.
 * The DRC deck ran on the windows that the command draws, not on the whole
   layout, and neither level has been checked with real SRAM layouts.
 * The SRAM timing and power views are typical only, so every path through an

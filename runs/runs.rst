@@ -1634,3 +1634,67 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-8.rst``
+   * - fn-6
+     - prp_top, CI on 510ca11 (bench with the port-fault phases)
+     - lock, design, bench 16 of 16, coverage 99.73% and 99.47%, mutants
+       28 of 30 and 17 of 20, placement of the partition, 1,772 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-5.rst``
+   * - top-9a
+     - prp_top, ms-9's first top (RTL of c2421ad)
+     - global routes, then stopped in detailed routing
+     - -170.9 (``u_traj.current`` and its gate enables)
+     - -98.0
+     - -17.8
+     - 0 after extra iterations
+     - not run
+     -
+     - ``signoff-9.rst``
+   * - part-9a
+     - prp_part, ms-9's partition sized from the netlist (141.264 x
+       206.280 um)
+     - GDS and views
+     - +4.2
+     - 0
+     - +5.6
+     - 0
+     - 0 (router)
+     - 52.7% utilization
+     - ``signoff-9.rst``
+   * - so-part-17
+     - prp_part, sign-off of part-9a at 1320f3b, ``--record`` (record not
+       kept)
+     - SIGNOFF FAIL, 26 passed, goals failed: die 29,140 um2 against at most
+       28,900
+     - +4.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,598
+     - ``signoff-9.rst``
+   * - top-9b
+     - prp_top, ms-9's second top (RTL of ec2c365) on part-9a's views
+     - routed, stopped in the first ECO round
+     - -121.8 (extracted, before the ECO rounds)
+     - -6.41
+     - -6.9
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-9.rst``
+   * - fn-7
+     - prp_top, CI on 1320f3b (one initial block per bench run)
+     - bench 16 of 16, mutants 28 of 30 and 17 of 20, 802 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-5.rst``
