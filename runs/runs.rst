@@ -1698,3 +1698,24 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``bench-5.rst``
+   * - part-9b
+     - prp_part, ms-9's partition on the kept outline (140.832 x 205.200
+       um), e0477f5
+     - GDS and views
+     - +4.4
+     - 0
+     - +21.8
+     - 0
+     - 0 (router)
+     - 52.9% utilization
+     - ``signoff-9.rst``
+   * - so-part-18
+     - prp_part, sign-off of part-9b at e0477f5, ``--record``
+     - SIGNOFF PASS, 27 passed
+     - +4.4
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,541
+     - ``signoff-9.rst``

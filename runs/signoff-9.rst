@@ -2,9 +2,10 @@ Sign-off 9: layout of the port-fault fixes
 ==========================================
 
 ms-9 laid out both levels again for the RTL that mends release 1.0's five port
-faults (``bench-5.rst``), in a clone under ``/var/cache`` at twelve threads,
-and ran the partition's sign-off with ``--record``. It did not reach a
-signed-off release. Three things stopped it, each now fixed in the tree:
+faults (``bench-5.rst``), in a clone under ``/var/cache`` at twelve threads.
+The partition passed sign-off on its kept outline (so-part-18), but no top
+and no release was signed off. Three things stopped it, each now fixed in
+the tree:
 
 * the top's first layout missed setup by 170.9 ps on global routes, from the
   first form of the trajectory buffer's cancel,
@@ -98,6 +99,85 @@ to 53.3% by the script's estimate::
 The IR margin is thin: 0.489% against 0.5% on the larger outline, where
 ms-8 read 0.437%.
 
+Partition at the kept outline
+-----------------------------
+
+part-9b is the same partition on the kept outline (e0477f5), with nothing
+else running beside its route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - notes
+   * - tree stage and its repair
+     - -0.1
+     - +10.0
+     - skew 27.9 ps, 52.7% utilization
+   * - routed
+     -
+     -
+     - 0 router violations, route 1,519 s, 52.9% utilization
+   * - after 8 threshold swaps
+     - +4.4
+     - +21.8
+     - latency 285.0 to 323.5 ps, skew 38.5 ps
+
+The partition took 51 minutes from its floorplan to its GDS.
+
+so-part-18, its sign-off with ``--record`` at e0477f5 (ten jobs, 881 s)::
+
+   PASS  slack        36 of 36 items passed, 236 s
+   PASS  ir           2 of 2 items passed, 872 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS prp_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: the partition before and after the fixes
+   :header-rows: 1
+
+   * - figure
+     - so-part-16 (release 1.0)
+     - so-part-18
+   * - setup at SS (ps)
+     - +4.0
+     - +4.4
+   * - hold at FF (ps)
+     - +4.4
+     - +4.0
+   * - clock latency and skew at SS (ps)
+     - 273.7 and 54.9
+     - 281.0 and 34.3
+   * - port skew at SS (ps)
+     - 19.3
+     - 15.7
+   * - static drop
+     - 0.437%
+     - 0.390%
+   * - power at full load, TT (mW)
+     - 42.08
+     - 41.89
+   * - synthesized cells
+     - 79,038
+     - 79,685
+   * - utilization
+     - 52.60%
+     - 52.95%
+   * - mutants caught, all and control
+     - 90% and 100%
+     - 90% and 100%
+   * - DRC violations
+     - 0
+     - 0
+
+The record renewed the partition's rows of ``runs/signoff.csv``. The top's
+rows are still those of so-top-17 (release 1.0), and a top run with the
+fixes will move them by more than 2% (its cells alone grow by the committed
+copy of the current samples), so the top needs a ``--record`` run before its
+release run. The release bars and the flat and project checks were not run
+on part-9b.
+
 Top, second layout
 ------------------
 
@@ -150,9 +230,7 @@ first ECO round.
 What is open
 ------------
 
-* No layout of the fixes' RTL has been signed off. The next run is
-  ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, the record
-  committed, then the release run.
+* The top has not been laid out on part-9b, and no release run has been
+  made. The next run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+  clone, the record committed, then the release run.
 * Whether the top closes after its ECO rounds with the new RTL is not known.
-* The partition at the kept outline was started at e0477f5 and had not been
-  routed when this record was written.
