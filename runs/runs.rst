@@ -1719,3 +1719,13 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - 0 (sign-off DRC)
      - 12,541
      - ``signoff-9.rst``
+   * - top-9c
+     - prp_top, ms-9's top on part-9b's views (288d3ff)
+     - tree stage and its repair, then routing, ended with the session
+     - -12.4
+     - -0.084
+     - +10.0
+     - not read
+     - not run
+     -
+     - ``signoff-9.rst``

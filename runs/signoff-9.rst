@@ -227,10 +227,18 @@ rounds further behind. Its die followed the larger partition to 640.224 x
 239.760 um (153,498 um2, against at most 152,400), and it was stopped in its
 first ECO round.
 
+Top on the kept outline
+-----------------------
+
+top-9c, the top on part-9b's views (288d3ff), was started at the end of the
+session. Its die is 638.496 x 238.680 um again. It placed at -0.1 ps (hold
++12.4 ps) and read -12.4 ps (TNS -0.084 ns) after its tree stage's repair,
+like top-9b at that stage, and it ended with the session in routing.
+
 What is open
 ------------
 
-* The top has not been laid out on part-9b, and no release run has been
+* The top has not been routed on part-9b, and no release run has been
   made. The next run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
   clone, the record committed, then the release run.
 * Whether the top closes after its ECO rounds with the new RTL is not known.
