@@ -82,13 +82,24 @@ build/prp_part/final.odb build/prp_part/final.def build/prp_part/final.v \
   build/prp_part/reports/final_ss.rpt &: $(call content,build/prp_part/eco.odb flow/lib/final.tcl)
 	$(call openroad_stage,prp_part,final,final,FINAL_SOURCE=eco)
 
-# The top's last step swaps threshold flavours on the second round's routed database, as the
-# partition's ECO does, so that no wire moves after the last repair.
-build/prp_top/reports/swap_swaps.txt: $(call content,build/prp_top/eco2.odb flow/lib/eco_swap.tcl)
-	$(call openroad_stage,prp_top,eco_swap,swap_find,$(LATE_STAGE) SWAP_SOURCE=eco2)
+# Leaf copies that the second round left on long input wires move halfway to their drivers, and
+# the block is routed again.
+build/prp_top/leaves.odb: $(call content,build/prp_top/eco2.odb flow/lib/eco_leaves.tcl \
+  flow/prp_top/trunk_guides.tcl)
+	$(call openroad_stage,prp_top,eco_leaves,leaves,$(LATE_STAGE))
 
-build/prp_top/swap.odb: $(call content,build/prp_top/reports/swap_swaps.txt flow/lib/eco_apply.tcl)
-	$(call openroad_stage,prp_top,eco_apply,swap_apply,SWAP_SOURCE=eco2)
+# The clock root and the latest leaf drivers take the fast flavour, which keeps every wire.
+build/prp_top/clockvt.odb: $(call content,build/prp_top/leaves.odb flow/lib/eco_clock_vt.tcl)
+	$(call openroad_stage,prp_top,eco_clock_vt,clockvt,$(LATE_STAGE))
+
+# The top's last step swaps threshold flavours on that database, as the partition's ECO does, so
+# that no wire moves after the last repair.
+build/prp_top/reports/swap_swaps.txt: $(call content,build/prp_top/clockvt.odb flow/lib/eco_swap.tcl)
+	$(call openroad_stage,prp_top,eco_swap,swap_find,$(LATE_STAGE) SWAP_SOURCE=clockvt)
+
+build/prp_top/swap.odb: $(call content,build/prp_top/clockvt.odb build/prp_top/reports/swap_swaps.txt \
+  flow/lib/eco_apply.tcl)
+	$(call openroad_stage,prp_top,eco_apply,swap_apply,SWAP_SOURCE=clockvt)
 
 build/prp_top/final.odb build/prp_top/final.def build/prp_top/final.v &: \
   $(call content,build/prp_top/swap.odb flow/lib/final.tcl)
