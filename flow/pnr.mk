@@ -89,8 +89,12 @@ build/prp_top/leaves.odb: $(call content,build/prp_top/eco2.odb flow/lib/eco_lea
 	$(call openroad_stage,prp_top,eco_leaves,leaves,$(LATE_STAGE))
 
 # The clock root and the latest leaf drivers take the fast flavour, which keeps every wire.
-build/prp_top/clockvt.odb: $(call content,build/prp_top/leaves.odb flow/lib/eco_clock_vt.tcl)
+build/prp_top/reports/clockvt_swaps.txt: $(call content,build/prp_top/leaves.odb flow/lib/eco_clock_vt.tcl)
 	$(call openroad_stage,prp_top,eco_clock_vt,clockvt,$(LATE_STAGE))
+
+build/prp_top/clockvt.odb: $(call content,build/prp_top/leaves.odb build/prp_top/reports/clockvt_swaps.txt \
+  flow/lib/eco_clock_vt_apply.tcl)
+	$(call openroad_stage,prp_top,eco_clock_vt_apply,clockvt_apply)
 
 # The top's last step swaps threshold flavours on that database, as the partition's ECO does, so
 # that no wire moves after the last repair.

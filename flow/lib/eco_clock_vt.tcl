@@ -39,14 +39,18 @@ proc latest_arrival {} {
   return $latest
 }
 
-# Flavour swaps keep the footprint and pins, so every wire stays as it is.
+# Flavour swaps keep the footprint and pins, so every wire stays as it is. Each is made here for
+# the timing and listed for the next stage, which makes it on the routed database.
+set swap_list {}
 proc swap_fast {cell} {
+  global swap_list
   set master [get_property $cell ref_name]
   set fast [fast_flavour $master]
   if {$fast eq ""} {
     return 0
   }
   replace_cell $cell $fast
+  lappend swap_list "[[sta::sta_to_db_inst $cell] getName] $fast"
   puts "clockvt: [get_full_name $cell] $master to $fast"
   return 1
 }
@@ -153,5 +157,7 @@ puts [format "clockvt: %d cells, %d swapped, latest register %.1f ps before, %.1
   [llength $fast_cells] $swapped $before [latest_arrival]]
 
 # A session with both corners times the swapped cells with the other corner's tables, so the
-# next stage, which reads the database afresh, gives the slack after the swaps.
-write_db $build/clockvt.odb
+# swap stage, which reads the database afresh, gives the slack after the swaps.
+set list [open $build/reports/clockvt_swaps.txt w]
+puts $list [join $swap_list "\n"]
+close $list
