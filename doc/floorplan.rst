@@ -44,16 +44,15 @@ that four partitions side by side give a die about three times as wide as
 tall. With a 0.54 um inset on each side and the width rounded up to 0.432 um
 (site and M5 pitch) and the height to 1.08 um (four rows), the outline is
 140.832 x 205.200 um. Placement gives 50.2% and the tree with its hold
-buffers 52.6% (cts-part-6). With the Kogge-Stone adders of the RTL freeze the
-outline was 143.856 x 210.600 um, and the routed partition read 52.4% by
-``check_utilization.tcl`` (route-part-2).
+buffers 52.6% (cts-part-6).
 
 The outline is kept for later netlists. The floorplan script still sizes
 the core by the rule above and prints that size beside the kept one, and it
-stops if a netlist would fill the kept core to more than 54.5%. The port
-fault fixes added 1.0% of synthesized cell area (11,612 um2), and sized afresh (ms-9's first
-partition) the outline became 141.264 x 206.280 um, 240 um2 over the
-specification's area goal.
+stops if a netlist would fill the kept core to more than 54.5%. The current
+netlist has 11,612 um2 of synthesized cells. Sized afresh by the rule it
+would need 141.264 x 206.280 um, 240 um2 over the specification's area goal,
+and in the kept outline it fills 53.3% by the script's estimate and 52.95%
+once routed (so-part-19).
 
 The first estimate of 88 x 129 um assumed 26,000 cells. The netlist has 3.4
 times as many, mostly because the lane multipliers and the rate history are

@@ -6,10 +6,9 @@ ASAP7, timed for 1.0 GHz at SS (0.63 V, 100 C). It contains four instances of
 the hardened partition ``prp_part`` and three SRAMs of its own, and it has its
 own supply grid up to M9 and its own bump array. Every measured figure
 below names the run that gave it, as listed in the run table (Runs). The
-figures are those of release 1.0 (commit ff2b5ea), signed off at both levels
-by ms-8. The RTL that mends release 1.0's port faults changes the ports'
-behaviour only as Keila-PRP interface states, and it is not signed off yet
-(Open items).
+figures are those of release 1.0.1 (commit d35d34b), signed off at both
+levels by ms-10. It mends the port faults of release 1.0 (ff2b5ea), and its
+ports behave as Keila-PRP interface states.
 
 Outline and placement
 ---------------------
@@ -170,23 +169,23 @@ load, and 3% for both added at 1.25 times full load (Design review, case 8).
      - value
      - run
    * - static drop, both levels added, 1.25 times load
-     - 2.337% (estimate)
-     - ``check-ir`` in ms-8
+     - 2.018% (estimate)
+     - ``check-ir`` in ms-10
    * - static drop, both levels added, 1.25 times partial load
-     - 2.282% (estimate, an upper bound)
-     - ``check-power`` in ms-8
+     - 2.007% (estimate, an upper bound)
+     - ``check-power`` in ms-10
    * - static drop of the top at full load
-     - 1.433% (estimate)
-     - so-top-20
+     - 1.224% (estimate)
+     - so-top-23
    * - static drop of a partition at full load
-     - 0.437% (estimate)
-     - so-part-16
+     - 0.390% (estimate)
+     - so-part-20
    * - power at full load, whole block
-     - 199.2 mW
-     - so-top-20
+     - 199.7 mW
+     - so-top-23
    * - power at full load, one partition
-     - 42.1 mW
-     - so-part-16
+     - 41.9 mW
+     - so-part-20
 
 The drop figures are estimates, because the SRAM views are typical only
 (0.7 V, 25 C), and so is the SRAM share of the power. The power at idle and
@@ -219,31 +218,31 @@ The flat figures from the ``clk`` pin to the registers of both levels are:
      - skew (ps)
      - run
    * - SS
-     - 595.2
-     - 81.7
-     - ``check-flat`` in ms-8
+     - 596.9
+     - 68.7
+     - ``check-flat`` in ms-10
    * - TT
-     - 472.5
-     - 82.8
-     - ``check-flat`` in ms-8
+     - 467.7
+     - 67.8
+     - ``check-flat`` in ms-10
    * - FF
-     - 403.7
-     - 83.1
-     - ``check-flat`` in ms-8
+     - 397.1
+     - 73.6
+     - ``check-flat`` in ms-10
 
 The block's targets are 600 ps of insertion delay and 100 ps of skew at every
 corner. The top's sign-off puts the ``ring_clk`` arrival at its registers at
-280.2 ps at SS (so-top-20).
+271.4 ps at SS (so-top-23).
 
 The stream budgets below count from the mean clock arrival at the block's
 registers, not from the pin. A chip register that talks to the block must
 therefore be clocked with about the block's insertion delay, or the
 difference comes out of the budget. The port registers must stand within
-50 ps of the mean. so-top-20 found all 666 within it, the worst at 37.9 ps at
-SS and 34.1 ps at FF. Flat timing takes the mean over the partitions'
+50 ps of the mean. so-top-23 found all 666 within it, the worst at
+32.1 ps at SS and 24.4 ps at FF. Flat timing takes the mean over the partitions'
 registers too. At FF that mean lies about 17 ps before the top's own, so the
 top's ECO repairs the stream inputs' hold with 25 ps of margin, and flat hold
-is met (+5.1 ps at FF in ms-8, +1.6 ps in shift).
+is met (+4.9 ps at FF in ms-10, +3.0 ps in shift).
 
 Resets
 ------
@@ -468,7 +467,7 @@ step in the same way.
        nearest the mean clock arrival as the reference pin of the stream
        budgets. Without that helper, the reference must be set by hand.
 
-DRC and LVS were clean at both levels in so-part-16 and so-top-20. The DRC
+DRC and LVS were clean at both levels in so-part-20 and so-top-23. The DRC
 deck ran on the windows that the command draws, 63 of the partition's 315
 and 308 of the top's 1,536. Neither level has been checked with real SRAM
 layouts.
@@ -476,30 +475,23 @@ layouts.
 Open items
 ----------
 
-Release 1.0 is commit ff2b5ea. ms-8 ran ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone of it: the partition passed
-sign-off with the release bars in so-part-16 and the top in so-top-20, flat
-timing and every project check passed, and ``make handoff`` wrote all 24 files
-with their manifest from its final databases (Runs, section Sign-off 8).
-Open items:
+Release 1.0.1 is commit d35d34b. In ms-10 the partition passed sign-off
+with the release bars in so-part-20 and the top in so-top-23, flat timing
+and every project check passed, and ``make handoff`` wrote the views from
+the final databases (Runs, section Sign-off 10). Open items:
 
-* Release 1.0 has five faults at its ports with legal inputs (Keila-PRP
-  design review, cases 38 to 42). The RTL after it mends them, but its
-  layout has not been signed off (Runs, section Sign-off 9), so no views of
-  it can be delivered yet.
 * The DRC deck ran on the windows that the command draws, not on the whole
   layout, and neither level has been checked with real SRAM layouts.
 * The SRAM timing and power views are typical only, so every path through an
   SRAM at SS and FF, and every power and drop figure, is an estimate.
-* The chains have 2,587 or 2,588 flops in each partition (chains 0 to 15),
-  2,086 or 2,087 at the top on ``clk`` (chains 16 to 18) and 87 on
-  ``ring_clk`` (chain 19), from the scan check of ms-8.
-* One gate copy in the north strip was moved 155 sites and 4 rows from its
-  group for its CLK access, since its row was full. Its registers meet timing
-  in so-top-20.
-* The thinnest flat margin is hold in shift at FF, +1.6 ps on ``scan_in[14]``
-  into ``u_part3``, and the block keeps no more for the chip's clock
-  generator than the 10 ps of hold uncertainty in its constraints.
+* The chains have 2,634 or 2,635 flops in each partition (chains 0 to 15),
+  2,464 or 2,465 at the top on ``clk`` (chains 16 to 18) and 87 on
+  ``ring_clk`` (chain 19), from the scan check of ms-10.
+* The block keeps no more for the chip's clock generator than the 10 ps of
+  hold uncertainty in its constraints, and the thinnest flat margin is hold
+  at FF, +3.0 ps.
 
+Views of release 1.0 must not be delivered for new work, since that release
+has the port faults.
 Views from ms-3 must not be delivered, since its top netlist carries the
 chain reorder fault (so-top-9).

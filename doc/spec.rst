@@ -545,7 +545,7 @@ partition only M7 is free. Its enable register stands beside the north
 repeater, at the balanced latency, so the enable has most of a cycle for the
 wire.
 
-Clock arrivals at SS, routed, from flat timing of ms-8 (the mean of the
+Clock arrivals at SS, routed, from flat timing of ms-10 (the mean of the
 derated early and late arrivals):
 
 .. list-table::
@@ -553,18 +553,18 @@ derated early and late arrivals):
 
    * - point
      - arrival (ps)
-   * - ``u_part0`` registers (mean 546.1)
-     - 513.5 to 568.4
-   * - ``u_part1`` registers (mean 549.5)
-     - 516.9 to 571.7
-   * - ``u_part2`` registers (mean 552.2)
-     - 519.6 to 574.4
-   * - ``u_part3`` registers (mean 554.8)
-     - 522.2 to 577.1
-   * - top registers (mean 557.3)
-     - 529.7 to 595.2
+   * - ``u_part0`` registers (mean 549.2)
+     - 531.9 to 566.2
+   * - ``u_part1`` registers (mean 552.8)
+     - 535.5 to 569.8
+   * - ``u_part2`` registers (mean 555.3)
+     - 538.0 to 572.2
+   * - ``u_part3`` registers (mean 558.1)
+     - 540.8 to 575.1
+   * - top registers (mean 559.9)
+     - 528.2 to 596.9
    * - SRAM clock pins, top and partitions
-     - 494.4 to 510.7, and 550.2 to 571.5
+     - 491.3 to 570.9
    * - target
      - 600, with 100 of skew
 
@@ -608,11 +608,11 @@ measures on the extraction, in this order:
   early. An early leaf then gets a BUFx4 in front of its driver for every
   20 ps.
 
-In ms-7 this put the partitions 5 ps before to 5 ps after the top's mean at
-the start of the second round, and flat timing read 595.2 ps of insertion
-delay and 81.7 ps of skew at SS (472.5 and 82.8 ps at TT, 403.7 and 83.1 ps
-at FF), against 599.8 and 101.8 ps at SS in ms-6c. ms-8 gave the same
-figures.
+In ms-10 this put the partitions 4 ps before to 7 ps after the top's mean at
+the start of the second round, and with the steps below flat timing read
+596.9 ps of insertion delay and 68.7 ps of skew at SS
+(467.7 and 67.8 ps at TT, 397.1 and 73.6 ps
+at FF).
 
 The top's leaves that still stand apart after that balance are used for
 setup in the ECO stage. A register that launches a failing path
@@ -625,6 +625,18 @@ top's registers on ``clk`` before the step, or moved ahead of the earliest,
 because without that bound the step raised the flat figures to 678.4 ps and
 164.9 ps (so-top-8). The step and its results are in ``runs/eco-2.rst`` and
 ``runs/eco-3.rst``.
+
+Two steps on the second round's routed database close the clock:
+
+* A copy of a leaf that the slew step put far from the driver of its input
+  net moves halfway towards that driver, and the block is routed again. In
+  ms-10 a copy 111 um away took 159 ps of input slew and put the stream
+  input register 55 ps after the port registers' mean at FF.
+* The clock root buffer ahead of the first branch and the leaf drivers of
+  the registers later than 637 ps of late arrival at SS take the fast
+  flavour, which moves the latest registers earlier without a new route.
+  The partitions' latency of 281 ps leaves the top's latest leaves close to
+  the 600 ps insertion delay (``runs/signoff-10.rst``).
 
 ``rst_n`` and ``ring_rst_n`` each go through their own synchronizer at the top
 (asynchronous assertion, two-flop synchronous release). Behind the
@@ -672,9 +684,10 @@ every pin annotated. The partition row is one partition. The top's macros
 are its three SRAMs and the four partitions as seen through their views, so
 its total is the whole die's. SRAM power is the stated 4 mW for each enabled
 macro and 0.2 mW for each disabled one, so every total is an estimate. All
-figures are in mW from ms-8, the run of release 1.0 (so-part-16, so-top-20
-and ``check-power``, written by ``scripts/power_table.py``). The last column
-is the share of the netlist's pins that the bench's activity annotated:
+figures are in mW from ms-10, the run of release 1.0.1 (so-part-20,
+so-top-23 and ``check-power``, written by ``scripts/power_table.py``). The
+last column is the share of the netlist's pins that the bench's activity
+annotated:
 
 .. list-table::
    :header-rows: 1
@@ -690,71 +703,71 @@ is the share of the netlist's pins that the bench's activity annotated:
      - annotated
    * - prp_part
      - full
-     - 3.64
-     - 2.31
-     - 8.71
-     - 14.66
+     - 3.55
+     - 2.32
+     - 8.60
+     - 14.47
      - 27.41
-     - 42.08
+     - 41.89
      - 100 %
    * - prp_part
      - partial
-     - 3.64
-     - 2.30
-     - 8.69
-     - 14.63
+     - 3.55
+     - 2.32
+     - 8.58
+     - 14.44
      - 27.41
-     - 42.05
+     - 41.85
      - 100 %
    * - prp_part
      - idle
      - 0.01
      - 0.03
-     - 0.19
+     - 0.18
      - 0.23
      - 16.52
-     - 16.75
+     - 16.74
      - 100 %
    * - prp_top
      - full
-     - 6.73
-     - 2.32
-     - 1.34
-     - 10.39
-     - 188.77
-     - 199.17
+     - 7.99
+     - 2.34
+     - 1.33
+     - 11.66
+     - 188.01
+     - 199.67
      - 100 %
    * - prp_top
      - partial
-     - 6.61
-     - 2.09
-     - 0.44
-     - 9.14
-     - 188.77
-     - 197.91
+     - 7.86
+     - 2.11
+     - 0.42
+     - 10.39
+     - 188.00
+     - 198.39
      - 100 %
    * - prp_top
      - idle
-     - 1.64
-     - 0.91
-     - 0.14
-     - 2.69
-     - 180.70
-     - 183.38
+     - 1.63
+     - 0.92
+     - 0.12
+     - 2.67
+     - 179.93
+     - 182.60
      - 100 %
 
 The standard-cell power of the whole die is the top's cells and four
-partitions' cells: 69.1 mW at full load, 24.5 mW at partial load (one
+partitions' cells: 69.5 mW at full load, 25.5 mW at partial load (one
 partition at its partial figure, three at idle) and 3.6 mW in idle, so idle
-is 5.2% and partial load 35.4% of full load. In idle the root gates of all
+is 5.2% and partial load 36.7% of full load. In idle the root gates of all
 four partitions and of the top's datapath are closed, and what remains is
 the ungated branch of the sequencer, the gate enables and the
 synchronizers, and leakage. At partial load the three partitions without
 enabled channels are closed at their root gates, as in idle.
 
-Static IR drop at partial load (``check-power`` in ms-8): 1.388% in the top at
-197.9 mW and 0.437% in a partition at 42.0 mW, 2.282% for both added at
-1.25 times that load, against 2.337% at full load (``check-ir`` in ms-8). It is an upper
+Static IR drop at partial load (``check-power`` in ms-10): 1.215% in the top
+and 0.390% in a partition, 2.007% for both added at 1.25 times that
+load, against 2.018% at full load (``check-ir`` in ms-10). It is an upper
 bound rather than a partial-load figure, because the top's sign-off counts
 each partition at the power of its own bench run and every SRAM at the
 specification's 4 mW.

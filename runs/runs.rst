@@ -1729,3 +1729,132 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      - not run
      -
      - ``signoff-9.rst``
+   * - top-10
+     - prp_top, top-9c routed and through its ECO rounds and swaps in ms-10
+       (``make signoff SIGNOFF_FLAGS=--record`` at d746151)
+     - GDS
+     - +0.4
+     - 0
+     - +21.2 (SS)
+     - 0
+     - 0 (router)
+     - 7,648
+     - ``signoff-10.rst``
+   * - so-part-19
+     - prp_part, sign-off of part-9b at d746151, ``--record``
+     - SIGNOFF PASS, 28 passed, the figures of so-part-18
+     - +4.4
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,541
+     - ``signoff-10.rst``
+   * - so-top-21
+     - prp_top, sign-off of top-10, ``--record``
+     - SIGNOFF FAIL, 29 passed, port skew 52.2 to 55.4 ps (at most 50)
+     - +0.4
+     - 0
+     - +0.06 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 7,648
+     - ``signoff-10.rst``
+   * - check-flat in ms-10
+     - both, ``make check-flat`` on so-part-19 and so-top-21
+     - FAIL: insertion 615.9 ps at SS, skew 104.3 ps and hold -8.6 ps at FF
+     - +0.4
+     -
+     - -8.6 (FF)
+     -
+     -
+     -
+     - ``signoff-10.rst``
+   * - leaves-10a
+     - prp_top, leaf copies moved on top-10's second round, only the changed
+       nets routed again
+     - stopped in detailed routing, 769,882 violations at 30% of the first
+       pass
+     -
+     -
+     -
+     -
+     - 769,882 (router, 30%)
+     -
+     - ``signoff-10.rst``
+   * - leaves-10b
+     - prp_top, the same with every signal net routed again, then the
+       flavour stage and the swaps
+     - GDS, not signed off: a scan enable net at 327.5 ps of slew (at most
+       320)
+     - +6.6
+     - 0
+     - +3.2
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-10.rst``
+   * - top-10c
+     - prp_top, top-10's second round with the leaves stage (slew and hold
+       repair, every net routed again) and the flavour stage, 17f9ece
+     - GDS
+     - +5.9
+     - 0
+     - +20.2 (SS)
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-10.rst``
+   * - so-part-20
+     - prp_part, sign-off of part-9b at 17f9ece, ``--release``
+     - SIGNOFF PASS, 29 passed
+     - +4.4
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,541
+     - ``signoff-10.rst``
+   * - so-top-22
+     - prp_top, sign-off of top-10c, ``--release``
+     - SIGNOFF FAIL: routing (patches dropped) and LVS (six M2 shapes
+       missing from the GDS); stopped in its DRC
+     - +5.9
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not finished
+     -
+     - ``signoff-10.rst``
+   * - top-10d
+     - prp_top, top-10c with the flavour swaps made on the routed database
+       (d35d34b)
+     - GDS
+     - +5.9
+     - 0
+     - +20.2 (SS)
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-10.rst``
+   * - so-top-23
+     - prp_top, sign-off of top-10d at d35d34b, ``--release``
+     - SIGNOFF PASS, 31 passed
+     - +5.9
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 7,653
+     - ``signoff-10.rst``
+   * - check-flat in ms-10, release
+     - both, ``make check-flat`` on so-part-20 and so-top-23
+     - PASS in both modes at every corner: skew 68.7, 67.8 and 73.6 ps,
+       insertion 596.9, 467.7 and 397.1 ps at SS, TT and FF
+     - +5.9
+     -
+     - +3.0 (FF, shift)
+     -
+     -
+     -
+     - ``signoff-10.rst``
