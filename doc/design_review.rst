@@ -17,7 +17,8 @@ simulations of release 1.0 with legal port inputs that its bench had not
 tried. Their fixes changed the pass sequencer, the trajectory buffer and the
 partitions' issue rule, and the changed specification and interface were read
 once more with only the requirements, which gave cases 43 to 48. Cases 49 and
-50 came from the layout runs of those fixes. Every case below held for the plan as first written, and
+50 came from the layout runs of those fixes. Case 51 came from a simulation of
+release 1.0.1 at LANES = 3 with five channels in one partition. Every case below held for the plan as first written, and
 the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
@@ -460,3 +461,18 @@ must show the fix.
        if a netlist would fill it past 54.5%.
      - CI's placement and floorplan check of the partition, the next
        sign-off's goals
+   * - 51
+     - With five channels in a partition at LANES = 3, a pass reuses the
+       bank of the pass before the previous one, which frees shortly before
+       the issue window ends. The fix waited for that bank, so the
+       first atmosphere word came about 30 cycles later, after the first
+       issue point, and every second pass started 32 cycles late (160 and
+       192 cycles alternating). Passes limited by the banks slowed the same
+       way (3 channels 138.7 cycles a pass against 124.4).
+     - medium
+     - Partitions also report each bank busy 56 cycles on
+       (``up_bank_busy_ahead``). A pass is fixed once its bank frees within
+       56 cycles and sends field 0 once it is free, and the code and carrier
+       scales are taken at the fix.
+     - bench run ``partial`` (five-channel phase) at LANES = 3; the spacing
+       probe in ``runs/bench-6.rst``

@@ -187,6 +187,10 @@ boundary delay.
      - out
      - 2
      - a pass bank is still in use
+   * - ``up_bank_busy_ahead``
+     - out
+     - 2
+     - a pass bank is still in use 56 cycles on
    * - ``bist_start``
      - in
      - 1
@@ -395,10 +399,14 @@ Pass banks and segments
 
 Each partition keeps two banks of pass parameters and writes each new pass into
 the bank after the last. ``up_bank_busy[b]`` is high from the pass's field 0
-until the last channel issued with bank b has finished its computation. The
-sequencer sends a pass only when every partition shows that bank free, so a
-bank is never overwritten while a channel reads it, however few channels are
-enabled.
+until the last channel issued with bank b has finished its computation.
+``up_bank_busy_ahead[b]`` is the same flag 56 cycles on: it is high while a
+pass is written into bank b, waits in it or has channels to issue from it,
+and while a channel of it still has more than 56 cycles of its computation
+left. The sequencer fixes a pass only when every partition shows the bank
+free 56 cycles on, and sends it only when every partition shows that bank
+free, so a bank is never overwritten while a channel reads it, however few
+channels are enabled.
 
 A segment (j, s) is in use from the issue of a computation of channel j with
 segment s until its last orbit and clock read. A write buffer entry for
@@ -463,15 +471,20 @@ most 160 cycles before that pass's issue window ends. It adds the interval to
 the last epoch, requests the receiver position, and fixes the pass once the
 position is known, 64 cycles before the window ends at the earliest. Only one
 pass is between its preparation and its start at any time, so passes are
-fixed and started in order. Fixing takes the epoch, element and enables,
-hands the pass to the atmosphere evaluator and sends PASS fields 0 to 4.
+fixed and started in order. Fixing takes the epoch, element and enables and
+hands the pass to the atmosphere evaluator. PASS fields 0 to 4 follow once
+the bank that the pass will use is free in every partition that takes part.
 Field 5 follows when the window ends and starts the pass, which the merge then
 queues. The 64 cycles let the evaluator deliver the first channels' words
 before they issue, so a full-load pass still takes 768 cycles. A pass is
-fixed only when the bank that it will use is free in every partition that
+fixed only when that bank frees within 56 cycles in every partition that
 takes part, the evaluator's waiting place is free and the merge's pass queue
-(4 passes) has room. While the result port is stalled, passes therefore stop
-once the queue is full, and no unit that follows passes can overflow.
+(4 passes) has room. The 56 cycles leave 8 for fields 0 to 4 and the
+registers on the way, so a fixed pass starts at most 64 cycles after its fix.
+A pass that reuses the bank of the pass before the previous one, as with
+five channels in a partition at LANES = 3, is therefore fixed before that bank
+frees. While the result port is stalled, passes stop once the queue is full,
+and no unit that follows passes can overflow.
 
 A fixed pass always starts, also when ``run`` is cleared after the fix. A
 write to INTERVAL, CTRL or ENABLE that lands before the pass is fixed

@@ -19,6 +19,7 @@ module prp_part
   input  logic        up_credit,
   output logic        up_busy,
   output logic [1:0]  up_bank_busy,
+  output logic [1:0]  up_bank_busy_ahead,
   input  logic        bist_start,
   output logic        bist_done,
   output logic [3:0]  bist_fail,
@@ -93,6 +94,7 @@ module prp_part
   logic [1:0][31:0]                   bank_carrier_scale;
   logic [1:0][31:0]                   bank_rate_recip;
   logic [1:0]                         bank_busy;
+  logic [1:0]                         bank_busy_ahead;
   logic                               issue_busy;
   logic [CHANNELS-1:0]                select_pending;
   logic [CHANNELS-1:0][1:0][27:0]     mid_epoch;
@@ -126,6 +128,7 @@ module prp_part
   logic [STAGES-1:0]                  result_stage;
   logic [STAGES-1:0]                  segment_window;
   logic [STAGES-1:0]                  bank_window;
+  logic [STAGES-1:0]                  bank_lead_window;
   logic [STAGES-1:0]                  flight_window;
 
   prp_part_issue u_issue (
@@ -140,6 +143,7 @@ module prp_part
     .word_ready         (word_ready),
     .rx_load            (rx_load),
     .bank_window        (bank_window),
+    .bank_lead_window   (bank_lead_window),
     .flight_window      (flight_window),
     .phase              (phase),
     .issue              (issue),
@@ -159,6 +163,7 @@ module prp_part
     .bank_carrier_scale (bank_carrier_scale),
     .bank_rate_recip    (bank_rate_recip),
     .bank_busy          (bank_busy),
+    .bank_busy_ahead    (bank_busy_ahead),
     .busy               (issue_busy)
   );
 
@@ -199,6 +204,7 @@ module prp_part
     .result_stage  (result_stage),
     .segment_window(segment_window),
     .bank_window   (bank_window),
+    .bank_lead_window(bank_lead_window),
     .flight_window (flight_window)
   );
 
@@ -510,7 +516,8 @@ module prp_part
   );
 
   // STATUS
-  assign up_bank_busy = bank_busy;
+  assign up_bank_busy       = bank_busy;
+  assign up_bank_busy_ahead = bank_busy_ahead;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

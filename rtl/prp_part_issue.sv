@@ -15,6 +15,7 @@ module prp_part_issue
   input  logic                                word_ready,
   input  logic                                rx_load,
   input  logic [STAGES-1:0]                   bank_window,
+  input  logic [STAGES-1:0]                   bank_lead_window,
   input  logic [STAGES-1:0]                   flight_window,
 
   output logic [5:0]                          phase,
@@ -38,6 +39,7 @@ module prp_part_issue
   output logic [1:0][31:0]                    bank_rate_recip,
 
   output logic [1:0]                          bank_busy,
+  output logic [1:0]                          bank_busy_ahead,    // still in use BANK_LEAD cycles on
   output logic                                busy
 );
 
@@ -252,26 +254,35 @@ module prp_part_issue
   end
 
   // STATUS
+  logic [1:0] bank_held;
   logic [1:0] bank_in_use;
+  logic [1:0] bank_in_use_ahead;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_in_use[bank] = bank_open[bank]
-                        || (pending && pending_bank == 1'(bank))
-                        || (remaining != '0 && active_bank == 1'(bank));
-      for (int stage = 0; stage < STAGES; stage++)
+      bank_held[bank] = bank_open[bank]
+                      || (pending && pending_bank == 1'(bank))
+                      || (remaining != '0 && active_bank == 1'(bank));
+      bank_in_use[bank]       = bank_held[bank];
+      bank_in_use_ahead[bank] = bank_held[bank];
+      for (int stage = 0; stage < STAGES; stage++) begin
         if (bank_window[stage] && stage_bank[stage] == 1'(bank))
           bank_in_use[bank] = 1'b1;
+        if (bank_lead_window[stage] && stage_bank[stage] == 1'(bank))
+          bank_in_use_ahead[bank] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_busy <= '0;
-      busy      <= 1'b0;
+      bank_busy       <= '0;
+      bank_busy_ahead <= '0;
+      busy            <= 1'b0;
     end else begin
-      bank_busy <= bank_in_use;
-      busy      <= bank_open != '0 || pending || remaining != '0 || flight_window != '0;
+      bank_busy       <= bank_in_use;
+      bank_busy_ahead <= bank_in_use_ahead;
+      busy            <= bank_open != '0 || pending || remaining != '0 || flight_window != '0;
     end
   end
 

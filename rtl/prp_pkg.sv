@@ -45,6 +45,14 @@ package prp_pkg;
   // the access.
   localparam int ISSUE_LEAD = 3;
 
+  // PASS FIX
+  // The sequencer fixes a pass, and starts its atmosphere words, up to
+  // FIX_LEAD cycles before the pass starts. A bank that is still read then
+  // holds off the fix only if it stays in use past BANK_LEAD cycles, which
+  // leaves room for the five pass words ahead of the start word.
+  localparam int FIX_LEAD  = 64;
+  localparam int BANK_LEAD = FIX_LEAD - 8;
+
   // ITERATION OFFSETS AND CHAIN SLOTS
   function automatic int iteration_start(input int iteration);
     if (LANES == 3) begin

@@ -42,6 +42,7 @@ module prp_sched
 
   output logic [STAGES-1:0]            segment_window,   // still reads its segment
   output logic [STAGES-1:0]            bank_window,      // still reads its pass bank
+  output logic [STAGES-1:0]            bank_lead_window, // still reads it BANK_LEAD cycles on
   output logic [STAGES-1:0]            flight_window     // result not yet written
 );
 
@@ -270,6 +271,7 @@ module prp_sched
   // WINDOWS
   assign segment_window = window(LAST_READ + ISSUE_LEAD - 1, phase, stage_valid);
   assign bank_window    = window(CORRECT_DONE + ISSUE_LEAD, phase, stage_valid);
+  assign bank_lead_window = window(CORRECT_DONE + ISSUE_LEAD - BANK_LEAD, phase, stage_valid);
   assign flight_window  = window(RATE_DONE + ISSUE_LEAD, phase, stage_valid);
 
   // CHECKS

@@ -1,6 +1,6 @@
 // Pass sequencer, root clock gate control and MBIST start on the ungated clock.
 module prp_seq
-  import prp_pkg::PARTS, prp_pkg::PERIOD;
+  import prp_pkg::PARTS, prp_pkg::PERIOD, prp_pkg::FIX_LEAD;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +18,7 @@ module prp_seq
 
   input  logic [3:0]  part_rst_n,
   input  logic [7:0]  up_bank_busy,
+  input  logic [7:0]  up_bank_busy_ahead,
   input  logic [3:0]  up_busy,
   input  logic [3:0]  up_valid,
   input  logic [3:0]  up_credit,
@@ -77,7 +78,6 @@ module prp_seq
   // start, so that the atmosphere words of its first channels reach the
   // partitions before they issue.
   localparam int PREP_LEAD   = 160;
-  localparam int FIX_LEAD    = 64;
   localparam int KEEP_CYCLES = 7;
   localparam int RESET_TAIL  = 7;
   localparam int BIST_GUARD  = 15;
@@ -100,6 +100,7 @@ module prp_seq
   logic       veh_valid_q;
   logic       eph_valid_q;
   logic [7:0] bank_busy_q;
+  logic [7:0] bank_ahead_q;
   logic [3:0] up_busy_q;
   logic [3:0] up_valid_q;
   logic [3:0] up_credit_q;
@@ -114,6 +115,7 @@ module prp_seq
       veh_valid_q   <= 1'b0;
       eph_valid_q   <= 1'b0;
       bank_busy_q   <= '0;
+      bank_ahead_q  <= '0;
       up_busy_q     <= '0;
       up_valid_q    <= '0;
       up_credit_q   <= '0;
@@ -126,6 +128,7 @@ module prp_seq
       veh_valid_q   <= veh_valid;
       eph_valid_q   <= eph_valid;
       bank_busy_q   <= up_bank_busy;
+      bank_ahead_q  <= up_bank_busy_ahead;
       up_busy_q     <= up_busy;
       up_valid_q    <= up_valid;
       up_credit_q   <= up_credit;
@@ -284,16 +287,20 @@ module prp_seq
   // back the samples that the request took.
   logic       config_changed;
   logic       banks_free;
+  logic       banks_free_soon;
   logic       clocks_ready;
   logic       fix_now;
   logic       cancel_now;
   logic [2:0] field;
 
   always_comb begin
-    banks_free = 1'b1;
+    banks_free      = 1'b1;
+    banks_free_soon = 1'b1;
     for (int part = 0; part < PARTS; part++) begin
       if (cfg_parts[part] && bank_busy_q[2*part] && bank_busy_q[2*part+1])
         banks_free = 1'b0;
+      if (cfg_parts[part] && bank_ahead_q[2*part] && bank_ahead_q[2*part+1])
+        banks_free_soon = 1'b0;
     end
   end
 
@@ -303,9 +310,11 @@ module prp_seq
   assign clocks_ready = top_clock_on && (cfg_parts & ~part_clock_on) == 4'd0;
 
   // The evaluator holds one pass besides the one it works on, and the merge
-  // four, so a pass is fixed only when both have room for it.
+  // four, so a pass is fixed only when both have room for it. A bank that
+  // frees within BANK_LEAD cycles does not hold off the fix, because the
+  // atmosphere words need most of the lead to reach the partitions.
   assign fix_now = state == WAIT && run_q && !config_changed && window_left <= 11'(FIX_LEAD)
-                   && banks_free && clocks_ready && atm_room_q && merge_room_q;
+                   && banks_free_soon && clocks_ready && atm_room_q && merge_room_q;
 
   assign cancel_now = (state == POSITION || state == WAIT) && run_q && config_changed;
 
@@ -374,12 +383,13 @@ module prp_seq
   assign pos_elem  = cfg_elem;
 
   // PASS WORDS
-  // Fields 0 to 4 go as soon as the pass is fixed, and field 5 waits for the
-  // end of the issue window, so that channel issues stay exactly PERIOD apart
-  // across passes. The scales are taken from the registers as their words
-  // are sent.
+  // Field 0 waits until every bank that the pass needs is free, fields 1 to
+  // 4 follow it, and field 5 waits for the end of the issue window, so that
+  // channel issues stay exactly PERIOD apart across passes. The code and
+  // carrier scales are taken at the fix, and the rate scale as field 5 is
+  // sent.
   assign hdr_valid  = state == SEND && cfg_parts != 4'd0 && top_clock_on
-                      && (field != 3'd5 || window_left == '0);
+                      && ((field == 3'd5) ? (window_left == '0) : (field != 3'd0 || banks_free));
   assign hdr_field  = field;
   assign hdr_enable = cfg_enable;
 
@@ -387,7 +397,7 @@ module prp_seq
   // A partition that sat out a pass has a gap in its history, and a scale
   // change makes the stored phases incomparable, so either clears it. The
   // down bus hands each partition its own bit of part_clear.
-  logic [63:0] sent_scales;     // scales of the pass being sent
+  logic [63:0] sent_scales;     // scales of the pass being sent, taken at its fix
   logic [63:0] last_scales;     // scales of the last pass started
   logic [3:0]  missed;
   logic        pass_clear;
@@ -399,7 +409,7 @@ module prp_seq
       last_scales <= '0;
       missed      <= '0;
     end else begin
-      if (hdr_valid && hdr_ready && field == 3'd4)
+      if (fix_now)
         sent_scales <= {carrier_scale, code_scale};
       if (start_now) begin
         last_scales <= sent_scales;
@@ -417,7 +427,7 @@ module prp_seq
       3'd1:    hdr_data = {24'd0, pos_x};
       3'd2:    hdr_data = {24'd0, pos_y};
       3'd3:    hdr_data = {24'd0, pos_z};
-      3'd4:    hdr_data = {carrier_scale, code_scale};
+      3'd4:    hdr_data = sent_scales;
       default: hdr_data = {9'd0, part_clear, pass_clear, cfg_elem, 16'd0, rate_recip};
     endcase
   end

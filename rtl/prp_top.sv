@@ -197,6 +197,7 @@ module prp_top (
   logic [3:0]   up_credit;
   logic [3:0]   up_busy;
   logic [7:0]   up_bank_busy;
+  logic [7:0]   up_bank_busy_ahead;
   logic [3:0]   part_bist_done;
   logic [15:0]  part_bist_fail;
   logic [15:0]  part_scan_out;
@@ -264,6 +265,7 @@ module prp_top (
     .bist_start      (bist_start),
     .part_rst_n      (part_rst_n),
     .up_bank_busy    (up_bank_busy),
+    .up_bank_busy_ahead(up_bank_busy_ahead),
     .up_busy         (up_busy),
     .up_valid        (up_valid),
     .up_credit       (up_credit),
@@ -523,6 +525,7 @@ module prp_top (
     .up_credit      (up_credit[0]),
     .up_busy        (up_busy[0]),
     .up_bank_busy   (up_bank_busy[1:0]),
+    .up_bank_busy_ahead(up_bank_busy_ahead[1:0]),
     .bist_start     (bist_go),
     .bist_done      (part_bist_done[0]),
     .bist_fail      (part_bist_fail[3:0]),
@@ -550,6 +553,7 @@ module prp_top (
     .up_credit      (up_credit[1]),
     .up_busy        (up_busy[1]),
     .up_bank_busy   (up_bank_busy[3:2]),
+    .up_bank_busy_ahead(up_bank_busy_ahead[3:2]),
     .bist_start     (bist_go),
     .bist_done      (part_bist_done[1]),
     .bist_fail      (part_bist_fail[7:4]),
@@ -577,6 +581,7 @@ module prp_top (
     .up_credit      (up_credit[2]),
     .up_busy        (up_busy[2]),
     .up_bank_busy   (up_bank_busy[5:4]),
+    .up_bank_busy_ahead(up_bank_busy_ahead[5:4]),
     .bist_start     (bist_go),
     .bist_done      (part_bist_done[2]),
     .bist_fail      (part_bist_fail[11:8]),
@@ -604,6 +609,7 @@ module prp_top (
     .up_credit      (up_credit[3]),
     .up_busy        (up_busy[3]),
     .up_bank_busy   (up_bank_busy[7:6]),
+    .up_bank_busy_ahead(up_bank_busy_ahead[7:6]),
     .bist_start     (bist_go),
     .bist_done      (part_bist_done[3]),
     .bist_fail      (part_bist_fail[15:12]),

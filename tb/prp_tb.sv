@@ -81,6 +81,8 @@ module prp_tb;
   localparam logic [63:0] SPREAD_CHANNELS = (64'd1 << 1) | (64'd1 << 16) | (64'd1 << 32) | (64'd1 << 48);
   localparam logic [63:0] CORNER_CHANNELS = 64'h0001_0001_0001_0001;
   localparam int SINGLE_CHANNEL = 5;
+  localparam logic [63:0] FIVE_CHANNELS = 64'h0000_0000_0000_001F;
+  localparam int SPACING_PASSES = 14;
 
   typedef struct packed {
     orbit_poly_t [1:0][2:0] orbit;
@@ -766,6 +768,7 @@ module prp_tb;
   logic [31:0] history_carrier [64][4];
   bit was_enabled [64];
   longint pass_end_cycle [$];
+  longint pass_begin_cycle [$];
   int results_total;
   int results_rate_valid;
   bit last_seen [64];
@@ -820,6 +823,7 @@ module prp_tb;
     use_config(shadow_config());
     sb_change_pending = 1'b0;
     pass_end_cycle.delete();
+    pass_begin_cycle.delete();
     for (int c = 0; c < channels; c++) begin
       history_clear(c);
       was_enabled[c] = 1'b0;
@@ -923,6 +927,7 @@ module prp_tb;
     sb_first_pass = 1'b0;
     sb_in_pass = 1'b1;
     sb_position = 0;
+    pass_begin_cycle.push_back(cycle);
   endfunction
 
   // Written enables that keep the first result of a pass are only seen where the two orders part, so the
@@ -1655,10 +1660,35 @@ module prp_tb;
     // one channel in each partition, so that the pass banks limit the passes
     vehicle_flush();
     test_fewchan();
+
+    core_restart();
+    test_five_spacing();
   endtask
 
   task automatic test_fewchan();
     test_full(FEW_CHANNELS, 20, 1'b0);
+  endtask
+
+  // PASS SPACING
+  // With five channels in one partition a pass reuses the bank of the pass before the previous one, which
+  // frees shortly before the issue window ends. The first results must still come one window apart.
+  task automatic test_five_spacing();
+    longint gap;
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 1000000);
+    queue_load(FIVE_CHANNELS);
+    configure(1, FIVE_CHANNELS, FIRST_EPOCH, INTERVAL);
+    start_run();
+    wait_passes(SPACING_PASSES);
+    stop_run();
+    for (int k = 2; k < SPACING_PASSES; k++) begin
+      gap = pass_begin_cycle[k] - pass_begin_cycle[k - 1];
+      if (gap != 64'(5 * PERIOD))
+        fail($sformatf("five channels: pass %0d began %0d cycles after pass %0d, expected %0d", k, gap, k - 1,
+                       5 * PERIOD));
+    end
+    $display("%0t five channels: %0d passes, first results %0d cycles apart from pass 1 to pass %0d", $time,
+             SPACING_PASSES, (pass_begin_cycle[SPACING_PASSES - 1] - pass_begin_cycle[1]) / (SPACING_PASSES - 2),
+             SPACING_PASSES - 1);
   endtask
 
   // MBIST

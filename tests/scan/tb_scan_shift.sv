@@ -85,6 +85,7 @@ module tb_scan_shift;
   wire        up_last;
   wire        up_busy;
   wire [1:0]  up_bank_busy;
+  wire [1:0]  up_bank_busy_ahead;
   wire        bist_done;
   wire [3:0]  bist_fail;
 
@@ -106,6 +107,7 @@ module tb_scan_shift;
     .up_credit(1'b0),
     .up_busy(up_busy),
     .up_bank_busy(up_bank_busy),
+    .up_bank_busy_ahead(up_bank_busy_ahead),
     .bist_start(1'b0),
     .bist_done(bist_done),
     .bist_fail(bist_fail),

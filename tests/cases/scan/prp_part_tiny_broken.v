@@ -1,6 +1,7 @@
 // The four-chain netlist with the link into chain 2's third flop taken from its first flop, so that the second is skipped.
 module prp_part (bist_done, bist_fail, bist_start, clk, down_addr, down_atm_credit, down_data,
     down_op, down_valid, down_wr_credit, rst_n, scan_en, scan_in, scan_mode, scan_out, up_bank_busy,
+    up_bank_busy_ahead,
     up_busy, up_chan, up_credit, up_data, up_elem, up_last, up_rate_valid, up_valid);
   output bist_done;
   output [3:0] bist_fail;
@@ -18,6 +19,7 @@ module prp_part (bist_done, bist_fail, bist_start, clk, down_addr, down_atm_cred
   input scan_mode;
   output [3:0] scan_out;
   output [1:0] up_bank_busy;
+  output [1:0] up_bank_busy_ahead;
   output up_busy;
   output [3:0] up_chan;
   input up_credit;

@@ -21,6 +21,7 @@ module tb_prp_part;
   logic        up_credit;
   logic        up_busy;
   logic [1:0]  up_bank_busy;
+  logic [1:0]  up_bank_busy_ahead;
   logic        bist_start;
   logic        bist_done;
   logic [3:0]  bist_fail;
@@ -44,6 +45,7 @@ module tb_prp_part;
     .up_credit      (up_credit),
     .up_busy        (up_busy),
     .up_bank_busy   (up_bank_busy),
+    .up_bank_busy_ahead(up_bank_busy_ahead),
     .bist_start     (bist_start),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),

@@ -19,6 +19,7 @@ module tb_prp_seq;
   logic        bist_start;
   logic [3:0]  part_rst_n;
   logic [7:0]  up_bank_busy;
+  logic [7:0]  up_bank_busy_ahead;
   logic [3:0]  up_busy;
   logic [3:0]  up_valid;
   logic [3:0]  up_credit;
@@ -149,8 +150,10 @@ module tb_prp_seq;
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      up_bank_busy[2*part]   = bank_left[part][0] > 0;
-      up_bank_busy[2*part+1] = bank_left[part][1] > 0;
+      up_bank_busy[2*part]         = bank_left[part][0] > 0;
+      up_bank_busy[2*part+1]       = bank_left[part][1] > 0;
+      up_bank_busy_ahead[2*part]   = bank_left[part][0] > prp_pkg::BANK_LEAD;
+      up_bank_busy_ahead[2*part+1] = bank_left[part][1] > prp_pkg::BANK_LEAD;
       up_busy[part]          = up_bank_busy[2*part] || up_bank_busy[2*part+1];
     end
   end
