@@ -18,7 +18,9 @@ tried. Their fixes changed the pass sequencer, the trajectory buffer and the
 partitions' issue rule, and the changed specification and interface were read
 once more with only the requirements, which gave cases 43 to 48. Cases 49 and
 50 came from the layout runs of those fixes. Case 51 came from a simulation of
-release 1.0.1 at LANES = 3 with five channels in one partition. Every case below held for the plan as first written, and
+release 1.0.1 at LANES = 3 with five channels in one partition. Its fix was
+read against the requirements, the specification and the interface, with no
+flow run, which gave case 52. Every case below held for the plan as first written, and
 the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
@@ -476,3 +478,14 @@ must show the fix.
        scales are taken at the fix.
      - bench run ``partial`` (five-channel phase) at LANES = 3; the spacing
        probe in ``runs/bench-6.rst``
+   * - 52
+     - RATE_RECIP is taken when field 5 is sent, up to 64 cycles after the
+       fix. A write that lands between a pass's fix and its start therefore
+       reaches that pass, although the interface applies a setting from the
+       next pass fixed after the write. With a new INTERVAL written at the
+       same time, that pass scales differences over the old interval by the
+       new reciprocal, with ``res_rate_valid`` high.
+     - medium
+     - Open. Release 1.0.2 changes only the pass fix. The rate scale is to be
+       taken at the fix, beside the code and carrier scales.
+     - not covered by a test

@@ -314,7 +314,7 @@ the computations of a channel are one pass apart, at least 192 (160) cycles,
 so the write waits for one computation at most. With fewer, the passes are
 limited by the pass banks and their spacing alternates between short and
 long. In steady passes the long spacing leaves a gap of about 10 cycles at
-LANES = 2 and 18 at LANES = 3, so the write waits for two computations at
+LANES = 2 and 4 at LANES = 3, so the write waits for two computations at
 most.
 
 ``eph_ready`` is also low while the top's datapath clock is gated (idle), and

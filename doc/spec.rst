@@ -266,9 +266,10 @@ pass uses. The sequencer sends each partition's clear in bit 51 + p, and
 the down bus moves it into bit 50 of that partition's word. The write buffer
 has 4 entries and the atmosphere FIFO 8, and the top holds one credit for each
 entry. The top sends a pass's ATMOS words in slot order, one for each enabled
-local channel. They follow the pass's first PASS words and usually arrive
-before its field 5, and the words of the next pass may follow before the
-partition has issued every channel of the current one.
+local channel. They leave from the pass's fix, so they can reach a partition
+before the pass's PASS words, and they usually arrive before its field 5. The
+words of the next pass may follow before the partition has issued every
+channel of the current one.
 
 The down bus is loaded beside ``u_part3``, next to the loader, the sequencer and
 the atmosphere evaluator, and words move west through one register stage per
@@ -403,10 +404,10 @@ until the last channel issued with bank b has finished its computation.
 ``up_bank_busy_ahead[b]`` is the same flag 56 cycles on: it is high while a
 pass is written into bank b, waits in it or has channels to issue from it,
 and while a channel of it still has more than 56 cycles of its computation
-left. The sequencer fixes a pass only when every partition shows the bank
-free 56 cycles on, and sends it only when every partition shows that bank
-free, so a bank is never overwritten while a channel reads it, however few
-channels are enabled.
+left. The sequencer fixes a pass only when every partition that takes part
+shows the bank free 56 cycles on, and sends it only when each of them shows
+that bank free, so a bank is never overwritten while a channel reads it,
+however few channels are enabled.
 
 A segment (j, s) is in use from the issue of a computation of channel j with
 segment s until its last orbit and clock read. A write buffer entry for
