@@ -490,6 +490,15 @@ the final databases (Runs, section Sign-off 10). Open items:
 * The block keeps no more for the chip's clock generator than the 10 ps of
   hold uncertainty in its constraints, and the thinnest flat margin is hold
   at FF, +3.0 ps.
+* RATE_RECIP is taken when a pass's field 5 is sent, up to 64 cycles after
+  its fix, so a write that lands between the fix and the start reaches that
+  pass (design review case 52). A host avoids it by writing RATE_RECIP with
+  ``run`` at 0, at least 80 cycles after clearing it.
+
+The RTL on main after release 1.0.1 fixes a pass before its bank frees
+(design review case 51). Its partition passed sign-off with the release bars
+(so-part-23), and its top missed setup by 55.2 ps (Runs, section Sign-off 11),
+so no views of it are to be delivered yet.
 
 Views of release 1.0 must not be delivered for new work, since that release
 has the port faults.

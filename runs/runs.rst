@@ -1858,3 +1858,86 @@ Hold after the tree is the worst of SS and FF. DRC counts come from the router.
      -
      -
      - ``signoff-10.rst``
+   * - fn-8
+     - prp_top, CI on d96b88f (bench with the five-channel phase)
+     - lock, design, bench 16 of 16, coverage, mutants 28 of 30 and 17 of
+       20, placement of the partition, 587 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-6.rst``
+   * - fn-8a, fn-8b
+     - prp_top, bench of d96b88f at LANES = 2 and 3
+     - bench 16 of 16 each, 768 and 512 cycles a pass, five channels 240
+       and 160 cycles apart
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-6.rst``
+   * - fn-8c
+     - prp_top, release 1.0.1's RTL with the bench of d96b88f, LANES = 3
+     - bench 15 of 16, ``partial`` failed (passes 192 cycles apart)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-6.rst``
+   * - part-11
+     - prp_part, the pass fix from a clean clone of 08237c8
+     - GDS and views
+     - +15.5
+     - 0
+     - +6.2
+     - 0
+     - 0 (router)
+     - 53.2% utilization
+     - ``signoff-11.rst``
+   * - so-part-21
+     - prp_part, sign-off of part-11 at 08237c8, ``--release``
+     - SIGNOFF FAIL, 27 passed, record failed: power 42.81 mW against
+       41.886 +- 0.838
+     - +15.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,608
+     - ``signoff-11.rst``
+   * - so-part-22
+     - prp_part, sign-off of part-11 at 08237c8, ``--record``
+     - SIGNOFF PASS, 27 passed
+     - +15.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,608
+     - ``signoff-11.rst``
+   * - so-part-23
+     - prp_part, sign-off of part-11 at 2f58d73, ``--release``
+     - SIGNOFF PASS, 28 passed
+     - +15.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 12,608
+     - ``signoff-11.rst``
+   * - top-11
+     - prp_top, the pass fix from a clean clone of 08237c8
+     - final database and GDS; run stopped before sign-off
+     - -55.2 (trajectory gate enables)
+     - -1.26
+     - +24.4 (SS)
+     - 0
+     - 0 (router)
+     -
+     - ``signoff-11.rst``
