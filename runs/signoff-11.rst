@@ -141,6 +141,31 @@ and wrote nothing back. The next top needs that change in the flow, and
 fixes for the other two paths.
 
 The run was stopped once the top's GDS was written, since its sign-off would
-fail on setup and take about 50 minutes more. What was not run: the top's
-sign-off, flat timing and the project checks of this layout, and
-``make handoff``.
+fail on setup and take about 50 minutes more. so-top-24 then ran part of the
+sign-off on that database from the second clone (``--only`` slack, clocks,
+corners, electrical, parasitics, routing, IR, placement, macros, grid and
+goals, eight jobs). Setup in the functional mode at SS was the only miss.
+Hold (+6.8 ps at worst), port skew, IR drop, routing and the electrical
+limits passed, and the goals check could not read the throughput, since the
+bench was not in the run::
+
+   FAIL  slack        41 of 42 items passed, 455 s
+           fail setup/func/SS: -0.055228 ns (at least 0), u_traj.u_sram.u_macro/rd_out[25] to _72282__copy14/ENA; 52 of 16357 endpoints miss, by 1.257 ns in all
+   PASS  clocks       16 of 16 items passed, 781 s
+   PASS  ir           2 of 2 items passed, 801 s
+
+Flat timing (``scripts/flat_timing.sh`` on so-top-24 and so-part-23) failed
+at SS on the same setup and on the insertion delay, 603.0 ps against 600 at
+``u_eph.iono_stage[91]``. That is 6.1 ps more than release 1.0.1's flat
+figure, of which 3.1 ps comes from the partition's later clock arrival. Skew was 74.9 ps at SS and 78.8 ps at FF, flat hold +24.4 ps at SS,
++15.3 ps at TT and +6.2 ps at FF in the functional mode, and +13.6 ps at SS
+in shift. FF in shift had not finished when the session's runs ended.
+
+The gate enables come from ``pop`` in ``prp_traj.sv``, a compare of the SRAM
+read data against the request epoch, which loads ``current`` of the popped
+element. Registering the read data, or the compare, ahead of the gates would
+take the SRAM out of that path for one more cycle per pop.
+
+What was not run: the rest of the top's sign-off (function, equivalence,
+DRC, LVS, power and record), the project checks of this layout other than
+flat timing, and ``make handoff``.
