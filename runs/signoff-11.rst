@@ -158,8 +158,15 @@ Flat timing (``scripts/flat_timing.sh`` on so-top-24 and so-part-23) failed
 at SS on the same setup and on the insertion delay, 603.0 ps against 600 at
 ``u_eph.iono_stage[91]``. That is 6.1 ps more than release 1.0.1's flat
 figure, of which 3.1 ps comes from the partition's later clock arrival. Skew was 74.9 ps at SS and 78.8 ps at FF, flat hold +24.4 ps at SS,
-+15.3 ps at TT and +6.2 ps at FF in the functional mode, and +13.6 ps at SS
-in shift. FF in shift had not finished when the session's runs ended.
++15.3 ps at TT and +6.2 ps at FF in the functional mode. In shift it was
++13.6 ps at SS and +11.3 ps at TT, and at FF it failed by 4.2 ps, from
+``scan_in[13]`` into ``u_part3``'s ``g_orbit[0].u_sram.wdata[27]``
+(1,012 s for the six runs)::
+
+   corner mode   setup_ps           hold_ps            latency_ps         skew_ps            unclocked      verdict
+   SS     func   -55.2 FAIL         24.4 PASS          603.0 FAIL         74.9 PASS          0.0 PASS       FAIL
+   FF     func   194.2 reported     6.2 PASS           403.8 PASS         78.8 PASS          0.0 PASS       PASS
+   FF     shift  622.3 reported     -4.2 FAIL          403.8 PASS         78.8 PASS          0.0 PASS       FAIL
 
 The gate enables come from ``pop`` in ``prp_traj.sv``, a compare of the SRAM
 read data against the request epoch, which loads ``current`` of the popped
