@@ -489,3 +489,15 @@ must show the fix.
      - Open. Release 1.0.2 changes only the pass fix. The rate scale is to be
        taken at the fix, beside the code and carrier scales.
      - not covered by a test
+   * - 53
+     - With one enabled channel in a partition at LANES = 3, passes limited
+       by the banks issue that channel 64 and 128 cycles apart, in turn, and
+       each computation reads its segment for 156 cycles. The segment is
+       never free, so a write to the selected segment waits for as long as
+       the passes run, the write buffer fills behind it and ``eph_ready``
+       stays low.
+     - high
+     - While the oldest word of a partition writes the selected segment of
+       a channel, that channel issues no computation with that segment. The
+       write lands after the computations already issued, two at most.
+     - bench run ``partial`` (selected-segment write phase) at LANES = 3

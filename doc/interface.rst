@@ -306,16 +306,14 @@ issued with that segment is still reading it, so a computation never sees a
 mixture of old and new words. A computation reads its segment for 182 cycles
 from its issue at LANES = 2 (156 at LANES = 3), and every later word for the
 partition waits behind the write. The host is expected to write the idle
-segment and then send SELECT. A write to the selected segment of an enabled
-channel lands in the first gap between two computations of that channel, and
-the computation after it sees whichever words had landed at its issue. With
-at least 4 enabled channels in the partition at LANES = 2 (5 at LANES = 3),
-the computations of a channel are one pass apart, at least 192 (160) cycles,
-so the write waits for one computation at most. With fewer, the passes are
-limited by the pass banks and their spacing alternates between short and
-long. In steady passes the long spacing leaves a gap of about 10 cycles at
-LANES = 2 and 4 at LANES = 3, so the write waits for two computations at
-most.
+segment and then send SELECT. While a write to the selected segment of an
+enabled channel is the partition's oldest waiting word, that channel issues
+no computation with that segment. The write therefore lands once the
+computations of the channel that were issued before it became the oldest
+word have finished reading, two at most, and the next computation of the
+channel sees it. That computation, and the rest of its pass, can issue up to
+about one read time and one channel period late (230 cycles at LANES = 2,
+188 at LANES = 3).
 
 ``eph_ready`` is also low while the top's datapath clock is gated (idle), and
 rises within 4 cycles of ``eph_valid``.
@@ -478,7 +476,8 @@ follow back to back while ``run`` is 1. A pass starts once all of these hold:
 
 * the previous pass has issued its last channel, 32 x n cycles after it
   started (48 x n at LANES = 2), where n is the largest number of enabled
-  channels in one partition, and at least 1
+  channels in one partition, and at least 1, or later while a channel waits
+  for a write to its selected segment (see Ephemeris stream)
 * no channel of the pass before the previous one is still computing, since
   each partition keeps two banks of pass parameters
 * the receiver position for the epoch is known (see the vehicle stream)

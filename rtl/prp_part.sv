@@ -80,6 +80,7 @@ module prp_part
   logic                               issue_segment;
   logic                               slot_free;
   logic                               word_ready;
+  logic                               write_hold;
   logic [STAGES-1:0]                  stage_valid;
   logic [STAGES-1:0][3:0]             stage_channel;
   logic [STAGES-1:0]                  stage_segment;
@@ -141,6 +142,7 @@ module prp_part
     .mid_epoch          (mid_epoch),
     .slot_free          (slot_free),
     .word_ready         (word_ready),
+    .write_hold         (write_hold),
     .rx_load            (rx_load),
     .bank_window        (bank_window),
     .bank_lead_window   (bank_lead_window),
@@ -247,6 +249,7 @@ module prp_part
     .clock_wdata   (clock_wdata),
     .select_pending(select_pending),
     .mid_epoch     (mid_epoch),
+    .write_hold    (write_hold),
     .busy          (write_busy)
   );
 

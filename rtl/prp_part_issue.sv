@@ -13,6 +13,7 @@ module prp_part_issue
   input  logic [CHANNELS-1:0][1:0][27:0]      mid_epoch,
   input  logic                                slot_free,
   input  logic                                word_ready,
+  input  logic                                write_hold,
   input  logic                                rx_load,
   input  logic [STAGES-1:0]                   bank_window,
   input  logic [STAGES-1:0]                   bank_lead_window,
@@ -190,12 +191,13 @@ module prp_part_issue
   // Channels issue on a grid of one per period, so that the static schedule
   // holds between every pair in flight. With nothing in flight the grid is
   // restarted at the issue, to avoid waiting for the next period boundary.
-  // A channel also needs its result slot and its atmosphere word.
+  // A channel also needs its result slot and its atmosphere word, and waits
+  // while the head of the write buffer writes its segment.
   logic idle;
   logic advance;
 
   assign idle    = stage_valid == '0;
-  assign issue   = candidate_valid && slot_free && word_ready && (phase == 6'(PERIOD - 1) || idle);
+  assign issue   = candidate_valid && slot_free && word_ready && !write_hold && (phase == 6'(PERIOD - 1) || idle);
   assign advance = phase == 6'(PERIOD - 1) || issue;
 
   always_ff @(posedge clk) begin

@@ -34,6 +34,7 @@ module prp_part_write
 
   output logic [CHANNELS-1:0]             select_pending,
   output logic [CHANNELS-1:0][1:0][27:0]  mid_epoch,
+  output logic                            write_hold,        // the head word writes the candidate's segment
   output logic                            busy
 );
 
@@ -153,6 +154,61 @@ module prp_part_write
 
   assign busy = head_valid;
 
+  // ISSUE HOLD
+  // A write to a segment that a computation still reads waits, and the
+  // channel's next computation with that segment waits for the write, so
+  // that the write lands after the computations already issued, at most
+  // two. Otherwise closely spaced passes of one channel can keep the
+  // segment in use for good. The target of the next head word is
+  // registered, so the hold is an exact copy of the head, one cycle early.
+  logic [1:0]  head_next;
+  logic [2:0]  count_next;
+  logic [2:0]  next_op;
+  logic [9:0]  next_addr;
+  logic        next_writes;
+  logic [3:0]  next_channel;
+  logic        next_segment;
+  logic        target_valid;
+  logic [3:0]  target_channel;
+  logic        target_segment;
+
+  assign head_next  = pop ? head + 2'd1 : head;
+  assign count_next = count + 3'(word_valid) - 3'(pop);
+
+  always_comb begin
+    next_op   = entry_op[head_next];
+    next_addr = entry_addr[head_next];
+    if (word_valid && tail == head_next) begin
+      next_op   = word_op;
+      next_addr = word_addr;
+    end
+
+    next_writes  = (next_op == OP_ORBIT && next_addr[9:8] != 2'd3) || next_op == OP_CLOCK || next_op == OP_EPOCH;
+    next_channel = next_addr[7:4];
+    next_segment = next_addr[3];
+    if (next_op == OP_CLOCK) begin
+      next_channel = next_addr[6:3];
+      next_segment = next_addr[2];
+    end else if (next_op == OP_EPOCH) begin
+      next_channel = next_addr[4:1];
+      next_segment = next_addr[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      target_valid <= 1'b0;
+    else
+      target_valid <= count_next != '0 && next_writes;
+  end
+
+  always_ff @(posedge clk) begin
+    target_channel <= next_channel;
+    target_segment <= next_segment;
+  end
+
+  assign write_hold = target_valid && target_channel == issue_channel && target_segment == issue_segment;
+
   // SRAM PORTS
   // Reads come from the schedule one cycle ahead. Writes take the cycles
   // that the schedule leaves free on their SRAM.
@@ -192,6 +248,8 @@ module prp_part_write
     if (rst_n) begin
       assert (!(word_valid && count == 3'(DEPTH)));
       assert (count <= 3'(DEPTH));
+      assert (target_valid == (head_valid && (is_orbit && !drop || is_clock || is_epoch)));
+      assert (!target_valid || target_channel == channel && target_segment == segment);
     end
   end
 
