@@ -501,3 +501,13 @@ must show the fix.
        a channel, that channel issues no computation with that segment. The
        write lands after the computations already issued, two at most.
      - bench run ``partial`` (selected-segment write phase) at LANES = 3
+   * - 54
+     - The head compare of the sample buffer follows the SRAM's access time
+       and drove the gate enables of the current samples. After the top's
+       ECO rounds those enables missed setup by 55.2 ps at SS (52
+       endpoints, top-11).
+     - medium
+     - The returning word is registered, and a popped sample moves into the
+       current samples a cycle later. A commit waits for the move.
+     - unit bench of the trajectory buffer, every bench run, the top's setup
+       at sign-off

@@ -500,9 +500,12 @@ request takes stay in the buffer until the pass is fixed. The buffer keeps a
 committed head and a committed copy of the four current samples. A cancel
 returns the head to the committed one and marks every element as restored,
 so that it reads the committed copy until its next pop, and the pass takes
-exactly the samples up to its new epoch. The current samples themselves are
-loaded only by pops, which keeps the head compare off their data inputs. The
-interpolator copies the chosen sample a cycle after the head decision. Fixing, or clearing ``run``, commits
+exactly the samples up to its new epoch. Every word that the sample SRAM
+returns is registered, and a popped one is moved into the current samples a
+cycle later, so that the head compare after the macro's access time drives
+only the pointers and a popped flag, not the gate enables of the current
+samples. A commit waits for that move. The interpolator copies the chosen
+sample a cycle after the head decision. Fixing, or clearing ``run``, commits
 them and frees their entries. A request that has taken all 64 entries is
 committed at once, since no later sample could enter to end it. A flush
 clears the pointers, both copies of the current samples and the beat pairing.

@@ -101,7 +101,11 @@ module prp_traj (
 
   // A request that has taken every entry cannot be given back, since no
   // later sample could enter, so it is committed.
-  assign commit = taken != '0
+  // It also waits while a popped sample is still on its way to the current
+  // samples, so that the committed copy includes it.
+  logic popped;
+
+  assign commit = taken != '0 && !popped
                   && (pos_commit || !run || waiting && occupancy == 7'(DEPTH) && stored == '0 && !write_pending);
   assign cancel = pos_cancel && run;
 
@@ -229,11 +233,32 @@ module prp_traj (
   assign head_not_later = {sram_rdata[55:0], 8'd0} <= request_epoch;
   assign pop            = read_returning && head_not_later;
 
+  // STAGED SAMPLE
+  // Every returning word is registered, and a popped one is moved into the
+  // current samples a cycle later. The wide compare after the macro's access
+  // time then reaches only the pointers and the popped flag, not the gate
+  // enables of the current samples. A pop that a cancel gives back is not
+  // moved, since the cancel restores the committed copy anyway.
+  sample_t    staged;
+  logic [1:0] staged_elem;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flushing)
+      popped <= 1'b0;
+    else
+      popped <= pop && !cancel;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_returning) begin
+      staged      <= head_sample;
+      staged_elem <= head_elem;
+    end
+  end
+
   // CURRENT SAMPLES
   // A cancel leaves the current samples alone and marks every element as
   // restored, which reads the committed copy until the element's next pop.
-  // The pop's wide compare then drives only the enables of the current
-  // samples, as without the committed copy.
   sample_t    current [4];
   logic [3:0] current_valid;
   sample_t    committed [4];
@@ -246,12 +271,12 @@ module prp_traj (
       committed_valid <= '0;
       restored        <= '0;
     end else begin
-      if (pop)
-        current_valid[head_elem] <= 1'b1;
+      if (popped)
+        current_valid[staged_elem] <= 1'b1;
       for (int elem = 0; elem < 4; elem++) begin
         if (cancel)
           restored[elem] <= 1'b1;
-        else if (pop && head_elem == 2'(elem))
+        else if (popped && staged_elem == 2'(elem))
           restored[elem] <= 1'b0;
         if (commit && !cancel && !restored[elem])
           committed_valid[elem] <= current_valid[elem];
@@ -261,8 +286,8 @@ module prp_traj (
 
   always_ff @(posedge clk) begin
     for (int elem = 0; elem < 4; elem++) begin
-      if (pop && head_elem == 2'(elem))
-        current[elem] <= head_sample;
+      if (popped && staged_elem == 2'(elem))
+        current[elem] <= staged;
       if (commit && !cancel && !restored[elem])
         committed[elem] <= current[elem];
     end
@@ -418,6 +443,17 @@ module prp_traj (
   end
 
   assign pos_pending = waiting || load_chosen || computing || finishing || pos_valid;
-  assign busy        = write_pending || read_returning || pos_pending;
+  assign busy        = write_pending || read_returning || popped || pos_pending;
+
+  // CHECKS
+  // The read after a pop returns two cycles later, and a pass is fixed only
+  // after its position is computed, so a popped sample is always in place
+  // before the head decision that starts the position and before a fix.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(popped && read_returning));
+      assert (!(popped && pos_commit));
+    end
+  end
 
 endmodule
