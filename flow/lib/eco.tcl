@@ -576,6 +576,8 @@ unset_case_analysis $scan_ports
 repair_design -slew_margin 20
 set_case_analysis 0 $scan_ports
 
+source flow/lib/stream_hold.tcl
+
 # Flat timing takes the stream budgets from the register nearest the mean of every register on
 # the die. At FF that one lies 17 ps before the top's own mean, where sign-off of the top takes
 # it, and the stream inputs missed hold by 5.0 ps flat (flat8-s13). Their hold is therefore
@@ -593,6 +595,10 @@ repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 
 unset_case_analysis [get_ports scan_in*]
 read_sdc constraints/$block.shift.sdc
 unset_case_analysis [get_ports scan_mode]
+# Flat timing put a scan input of a partition 14.7 ps closer to hold than the partition's timing
+# view (scan_in[13] into u_part3: +10.5 ps here, -4.2 ps flat at FF in top-11), so the checks at
+# the partitions take 20 ps more in this repair. The SDC that sign-off reads is not changed.
+set_clock_uncertainty -hold 30 [get_pins u_part*/clk]
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 5
 read_sdc constraints/$block.func.sdc
 

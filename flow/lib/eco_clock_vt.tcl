@@ -67,7 +67,9 @@ proc swap_fast {cell} {
 # repairs the data paths. Every slack is read before the first swap.
 set late_limit 637
 set slack_margin 5
+set leaf_gain 5
 set before [latest_arrival]
+set far_drivers {}
 set drivers {}
 set driver_cells {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -78,6 +80,9 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   set driver [clock_driver $pin]
   dict set driver_cells [get_full_name $driver] $driver
   dict lappend drivers [get_full_name $driver] [get_cells -of_objects $pin]
+  if {$arrival > $late_limit + $leaf_gain} {
+    dict set far_drivers [get_full_name $driver] $driver
+  }
 }
 set fast_cells {}
 dict for {name registers} $drivers {
@@ -96,6 +101,76 @@ dict for {name registers} $drivers {
     continue
   }
   lappend fast_cells [dict get $driver_cells $name]
+}
+
+# ONE LEVEL UP
+# A leaf swap takes about 10 ps off, so a register more than 5 ps past the limit can stay past it,
+# as can one whose driver is fast already. In top-11 three registers stayed at 642.9 ps late after
+# the swaps (653.2 ps before), 603.0 ps flat. For such registers the driver above the leaf driver
+# takes the fast flavour as well, under the same hold rule for every register below it. A driver
+# with more than 200 registers below it is passed over, since it sits in the trunk and would move
+# much of the tree.
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set upper {}
+dict for {name cell} $driver_cells {
+  if {[fast_flavour [get_property $cell ref_name]] ne "" && ![dict exists $far_drivers $name]} {
+    continue
+  }
+  set input [get_pins -of_objects $cell -filter "name==CLK"]
+  if {![llength $input]} {
+    set input [get_pins -of_objects $cell -filter "name==A"]
+  }
+  if {![llength $input]} {
+    continue
+  }
+  set above [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+  if {[llength $above] == 1} {
+    set above_cell [get_cells -of_objects $above]
+    dict set upper [get_full_name $above_cell] $above_cell
+  }
+}
+dict for {name cell} $upper {
+  if {[fast_flavour [get_property $cell ref_name]] eq ""} {
+    continue
+  }
+  set registers {}
+  set pending [list $cell]
+  while {[llength $pending] && [llength $registers] <= 200} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects \
+        [get_pins -of_objects $current -filter "direction==output"]] -filter "direction==input"] {
+      set load_cell [get_cells -of_objects $load]
+      if {[dict exists $register_pins [get_full_name $load]]} {
+        lappend registers $load_cell
+      } elseif {[regexp {^(BUF|INV|ICG|HB)} [get_property $load_cell ref_name]]} {
+        lappend pending $load_cell
+      }
+    }
+  }
+  if {[llength $registers] > 200} {
+    puts "clockvt: $name passed over, more than 200 registers below it"
+    continue
+  }
+  set worst 1e6
+  foreach register $registers {
+    foreach output [get_pins -of_objects $register -filter "direction==output"] {
+      set slack [get_property $output slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst < $slack_margin} {
+    puts [format "clockvt: %s kept, %d registers below with %.1f ps of hold slack" $name \
+      [llength $registers] $worst]
+    continue
+  }
+  puts "clockvt: $name one level up, [llength $registers] registers below"
+  lappend fast_cells $cell
 }
 
 # LAUNCH REGISTERS

@@ -97,11 +97,16 @@ set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $scan_ports
 repair_design -slew_margin 10
 set_case_analysis 0 $scan_ports
+source flow/lib/stream_hold.tcl
 set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {veh_valid veh_data* eph_valid eph_data* res_ready}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
 unset_case_analysis [get_ports scan_in*]
 read_sdc constraints/$block.shift.sdc
 unset_case_analysis [get_ports scan_mode]
+# Flat timing put a scan input of a partition 14.7 ps closer to hold than the partition's timing
+# view (scan_in[13] into u_part3: +10.5 ps here, -4.2 ps flat at FF in top-11), so the checks at
+# the partitions take 20 ps more in this repair. The SDC that sign-off reads is not changed.
+set_clock_uncertainty -hold 30 [get_pins u_part*/clk]
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 5
 read_sdc constraints/$block.func.sdc
 
