@@ -83,6 +83,11 @@ module prp_tb;
   localparam int SINGLE_CHANNEL = 5;
   localparam logic [63:0] FIVE_CHANNELS = 64'h0000_0000_0000_001F;
   localparam int SPACING_PASSES = 14;
+  localparam int SELECTED_PASSES = 200;              // covered by vehicle samples
+  localparam int LATE_WORDS = 24;
+  localparam int READ_CYCLES = LANES == 3 ? 156 : 182;    // a computation reads its segment
+  localparam int WRITE_CYCLES = LANES == 3 ? 40 : 24;     // a word with no earlier word waiting
+  localparam int SELECTED_LIMIT = 4000;
 
   typedef struct packed {
     orbit_poly_t [1:0][2:0] orbit;
@@ -1663,6 +1668,9 @@ module prp_tb;
 
     core_restart();
     test_five_spacing();
+
+    core_restart();
+    test_selected_write();
   endtask
 
   task automatic test_fewchan();
@@ -1689,6 +1697,122 @@ module prp_tb;
     $display("%0t five channels: %0d passes, first results %0d cycles apart from pass 1 to pass %0d", $time,
              SPACING_PASSES, (pass_begin_cycle[SPACING_PASSES - 1] - pass_begin_cycle[1]) / (SPACING_PASSES - 2),
              SPACING_PASSES - 1);
+  endtask
+
+  // SELECTED SEGMENT WRITES
+  // With channel 0 alone in partition 0 at LANES = 3, the bank-limited passes issue it 64 and 128 cycles
+  // apart, so its selected segment is read without a break unless a waiting write holds off the issue.
+  task automatic selected_write_case(logic [63:0] enable);
+    orbit_poly_t [2:0] fresh;
+    orbit_poly_t [2:0] spare;
+    longint start;
+    longint sent;
+    longint accepted;
+    int accept_bound;
+    int stall_bound;
+    int stall;
+    int longest;
+    int target;
+    int seen;
+    int first_use;
+    int first_after;
+    int computations;
+    int words;
+    int took;
+
+    // both segments of every channel, segment 0 selected
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL) >> 1, 1, 0, 2 * SELECTED_PASSES + 1);
+    queue_load(enable);
+    for (int j = 0; j < slots; j++)
+      for (int p = 0; p < 4; p++) begin
+        queue_channel(16 * p + j, 1, 0, 1'b0);
+        if (!enable[16 * p + j]) queue_channel(16 * p + j, 0, 0, 1'b1);
+      end
+    configure(1, enable, FIRST_EPOCH, INTERVAL);
+    start_run();
+    wait_passes(3);
+
+    // one word for the selected segment, then the idle segment's orbit
+    fresh = orbit_content(0, 0, 1);
+    spare = orbit_content(0, 1, 1);
+    target = versions[0].size();
+    eph_queue.push_back(eph_word(OP_ORBIT, 0, 1, 0, 0, fresh[1][0]));
+    for (int a = 0; a < 3; a++)
+      for (int k = 0; k < 8; k++) eph_queue.push_back(eph_word(OP_ORBIT, 0, a, 1, k, spare[a][k]));
+
+    // The first word lands within one read time and one write time of its transfer, and every later word
+    // within one write time of the word ahead of it. All 25 are therefore accepted within one read time and
+    // 25 write times (1156 cycles at LANES = 3, 782 at LANES = 2), and no word waits at the port for more
+    // than one read time and one write time.
+    accept_bound = READ_CYCLES + (LATE_WORDS + 1) * WRITE_CYCLES;
+    stall_bound = READ_CYCLES + WRITE_CYCLES;
+
+    // Channel 0 gives the first result of every pass, so each new pass is one more computation of it.
+    start = cycle;
+    sent = -1;
+    accepted = -1;
+    stall = 0;
+    longest = 0;
+    seen = pass_begin_cycle.size();
+    first_use = -1;
+    while (cycle - start < SELECTED_LIMIT && (accepted < 0 || first_use < 0)) begin
+      @(negedge clk);
+      if (sent < 0 && eph_queue.size() <= LATE_WORDS) sent = cycle - 1;
+      if (accepted < 0 && eph_queue.size() == 0) accepted = cycle - 1;
+      stall = eph_valid && !eph_ready ? stall + 1 : 0;
+      if (stall > longest) longest = stall;
+      if (stall == stall_bound + 1)
+        fail($sformatf("enables %h: eph_ready low for more than %0d cycles behind the selected-segment write",
+                       enable, stall_bound));
+      if (pass_begin_cycle.size() > seen) begin
+        seen = pass_begin_cycle.size();
+        if (first_use < 0 && version_index[0] >= target) first_use = seen - 1;
+      end
+    end
+
+    // A result leaves after the last read of its computation, so a result later than one read time after
+    // the transfer comes from a computation issued after it. The count can only overstate.
+    computations = -1;
+    if (first_use >= 0) begin
+      first_after = first_use;
+      while (first_after > 0 && pass_begin_cycle[first_after - 1] > sent + READ_CYCLES) first_after--;
+      computations = first_use - first_after + 1;
+    end
+    words = LATE_WORDS + 1 - eph_queue.size();
+    took = accepted < 0 ? cycle - start : accepted - start;
+    $display("%0t selected write, enables %h: %0d of %0d words accepted in %0d cycles (bound %0d), %s", $time, enable,
+             words, LATE_WORDS + 1, took, accept_bound,
+             $sformatf("longest eph_ready stall %0d (bound %0d), first used by computation %0d", longest, stall_bound,
+                       computations));
+
+    if (accepted < 0 || took > accept_bound)
+      fail($sformatf("enables %h: %0d of %0d words accepted in %0d cycles, bound %0d", enable, words, LATE_WORDS + 1,
+                     took, accept_bound));
+    if (first_use < 0)
+      fail($sformatf("enables %h: channel 0 did not use the selected-segment write within %0d cycles", enable,
+                     SELECTED_LIMIT));
+    else if (computations > 3)
+      fail($sformatf("enables %h: channel 0 first used the write in computation %0d after its transfer, at most 3",
+                     enable, computations));
+
+    // Selecting segment 1 at the end brings its late words into the results.
+    if (accepted >= 0) begin
+      eph_queue.push_back(eph_word(OP_SELECT, 0, 0, 0, 0, 40'd1));
+      wait_eph_idle();
+      wait_passes(sb_passes + 3);
+    end
+    stop_run();
+    wait_eph_idle();
+    for (int c = 0; c < channels; c++)
+      if (enable[c] && (!last_seen[c] ||
+          predict(eph_now[c], last_epoch[c], last_receiver[c], sb_code_scale, sb_carrier_scale) != last_phases[c]))
+        fail($sformatf("enables %h: channel %0d does not use its final ephemeris at the end", enable, c));
+  endtask
+
+  task automatic test_selected_write();
+    selected_write_case(64'd1);
+    core_restart();
+    selected_write_case(CORNER_CHANNELS);
   endtask
 
   // MBIST
@@ -2523,8 +2647,9 @@ module prp_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "workload", "partial", "fewchan", "idle", "mbist": limit_us = 60.0;
+      "workload", "fewchan", "idle", "mbist": limit_us = 60.0;
       "ring": limit_us = 80.0;
+      "partial": limit_us = 90.0;
       "interval": limit_us = 100.0;
       "stall": limit_us = 150.0;
       "restart": limit_us = 220.0;
