@@ -498,8 +498,13 @@ must show the fix.
        stays low.
      - high
      - While the oldest word of a partition writes the selected segment of
-       a channel, that channel issues no computation with that segment. The
-       write lands after the computations already issued, two at most.
+       a channel and a computation still reads it, that channel issues no
+       further computation with that segment. The write lands after the
+       computations already issued, two at most. A free segment does not
+       hold the channel, since a lost issue slot delays every later pass at
+       full load, and the candidate takes the select with the head's SELECT
+       applied, so that a write to the segment just left is not taken for a
+       write to the selected one.
      - bench run ``partial`` (selected-segment write phase) at LANES = 3
    * - 54
      - The head compare of the sample buffer follows the SRAM's access time

@@ -307,13 +307,16 @@ mixture of old and new words. A computation reads its segment for 182 cycles
 from its issue at LANES = 2 (156 at LANES = 3), and every later word for the
 partition waits behind the write. The host is expected to write the idle
 segment and then send SELECT. While a write to the selected segment of an
-enabled channel is the partition's oldest waiting word, that channel issues
-no computation with that segment. The write therefore lands once the
-computations of the channel that were issued before it became the oldest
-word have finished reading, two at most, and the next computation of the
-channel sees it. That computation, and the rest of its pass, can issue up to
-about one read time and one channel period late (230 cycles at LANES = 2,
-188 at LANES = 3).
+enabled channel is the partition's oldest waiting word and a computation of
+that channel still reads the segment, the channel issues no further
+computation with that segment. The write therefore lands after the
+computations already issued, two at most, in the first cycle after them in
+which its SRAM is free, and the computation after it sees whichever words
+had landed at its issue. The held computation, and the rest of its pass in
+that partition, issue up to about one read time and one channel period late
+(230 cycles at LANES = 2, 188 at LANES = 3). The pass itself starts on time,
+and with passes back to back every later pass of that partition issues as
+late.
 
 ``eph_ready`` is also low while the top's datapath clock is gated (idle), and
 rises within 4 cycles of ``eph_valid``.
@@ -476,8 +479,7 @@ follow back to back while ``run`` is 1. A pass starts once all of these hold:
 
 * the previous pass has issued its last channel, 32 x n cycles after it
   started (48 x n at LANES = 2), where n is the largest number of enabled
-  channels in one partition, and at least 1, or later while a channel waits
-  for a write to its selected segment (see Ephemeris stream)
+  channels in one partition, and at least 1
 * no channel of the pass before the previous one is still computing, since
   each partition keeps two banks of pass parameters
 * the receiver position for the epoch is known (see the vehicle stream)

@@ -412,14 +412,17 @@ however few channels are enabled.
 A segment (j, s) is in use from the issue of a computation of channel j with
 segment s until its last orbit and clock read. A write buffer entry for
 (j, s) waits at the head of the buffer while the segment is in use, and while
-it is at the head, channel j does not issue with segment s. Without that hold,
-passes limited by the banks at LANES = 3 with one channel in a partition issue
-that channel 64 and 128 cycles apart, so its segment is read without a break
-and the write, and every word behind it, would wait for as long as the passes
-run. The target of the head entry is kept in a register that is loaded from
-the next head, so the hold adds one compare to the issue. SELECT
-sets the channel's select when it reaches the head, and each computation takes
-the select at its issue. A select taken at the pass start instead would let
+it waits for a computation that still reads (j, s), channel j does not issue
+with segment s. Without that hold, passes limited by the banks at LANES = 3
+with one channel in a partition issue that channel 64 and 128 cycles apart,
+so its segment is read without a break and the write, and every word behind
+it, would wait for as long as the passes run. A free segment does not hold
+the channel, because an issue slot lost at full load is never won back. The
+target of the head entry and whether a computation reads it are kept in
+registers loaded from the next head, so the hold adds one compare to the
+issue. SELECT sets the channel's select when it reaches the head, and each
+computation takes the select at its issue, including the SELECT that leaves
+the head in the cycle before. A select taken at the pass start instead would let
 writes queued behind a SELECT land in the old segment before a late channel of
 that pass issues with it. The segment-changed rate clear compares the select
 with that of the channel's previous computation.

@@ -97,7 +97,7 @@ module prp_part
   logic [1:0]                         bank_busy;
   logic [1:0]                         bank_busy_ahead;
   logic                               issue_busy;
-  logic [CHANNELS-1:0]                select_pending;
+  logic [CHANNELS-1:0]                select_next;
   logic [CHANNELS-1:0][1:0][27:0]     mid_epoch;
 
   logic                               rx_load;
@@ -138,7 +138,7 @@ module prp_part
     .pass_write         (pass_write),
     .pass_field         (down_addr_q[2:0]),
     .pass_data          (down_data_q),
-    .select_pending     (select_pending),
+    .select_next        (select_next),
     .mid_epoch          (mid_epoch),
     .slot_free          (slot_free),
     .word_ready         (word_ready),
@@ -247,7 +247,7 @@ module prp_part
     .clock_we      (clock_we),
     .clock_addr    (clock_addr),
     .clock_wdata   (clock_wdata),
-    .select_pending(select_pending),
+    .select_next   (select_next),
     .mid_epoch     (mid_epoch),
     .write_hold    (write_hold),
     .busy          (write_busy)

@@ -9,7 +9,7 @@ module prp_part_issue
   input  logic [2:0]                          pass_field,
   input  logic [63:0]                         pass_data,
 
-  input  logic [CHANNELS-1:0]                 select_pending,
+  input  logic [CHANNELS-1:0]                 select_next,
   input  logic [CHANNELS-1:0][1:0][27:0]      mid_epoch,
   input  logic                                slot_free,
   input  logic                                word_ready,
@@ -180,8 +180,8 @@ module prp_part_issue
     for (int channel = 0; channel < CHANNELS; channel++)
       if (lowest[channel]) begin
         issue_channel <= 4'(channel);
-        issue_segment <= select_pending[channel];
-        switched      <= select_pending[channel] != select_used[channel];
+        issue_segment <= select_next[channel];
+        switched      <= select_next[channel] != select_used[channel];
       end
   end
 

@@ -32,7 +32,7 @@ module prp_part_write
   output logic [6:0]                      clock_addr,
   output logic [39:0]                     clock_wdata,
 
-  output logic [CHANNELS-1:0]             select_pending,
+  output logic [CHANNELS-1:0]             select_next,       // with the head's SELECT applied
   output logic [CHANNELS-1:0][1:0][27:0]  mid_epoch,
   output logic                            write_hold,        // the head word writes the candidate's segment
   output logic                            busy
@@ -113,12 +113,14 @@ module prp_part_write
   // A write decided now lands at the end of the next cycle, so a context
   // issued at this edge already counts.
   logic in_use;
+  logic window_read;
 
   always_comb begin
-    in_use = issue && issue_channel == channel && issue_segment == segment;
+    window_read = 1'b0;
     for (int stage = 0; stage < STAGES; stage++)
       if (segment_window[stage] && stage_channel[stage] == channel && stage_segment[stage] == segment)
-        in_use = 1'b1;
+        window_read = 1'b1;
+    in_use = window_read || issue && issue_channel == channel && issue_segment == segment;
   end
 
   // HEAD DISPATCH
@@ -140,11 +142,21 @@ module prp_part_write
   assign epoch_write = head_valid && is_epoch && !in_use;
   assign pop         = head_valid && (drop || is_select || epoch_write || clock_write || orbit_write != '0);
 
+  logic [CHANNELS-1:0] select_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       select_pending <= '0;
     else if (head_valid && is_select)
       select_pending[channel] <= data[0];
+  end
+
+  // The issue candidate registers the select from this, so that a channel
+  // issuing in the cycle after its SELECT already uses the new segment.
+  always_comb begin
+    select_next = select_pending;
+    if (head_valid && is_select)
+      select_next[channel] = data[0];
   end
 
   always_ff @(posedge clk) begin
@@ -155,12 +167,14 @@ module prp_part_write
   assign busy = head_valid;
 
   // ISSUE HOLD
-  // A write to a segment that a computation still reads waits, and the
-  // channel's next computation with that segment waits for the write, so
-  // that the write lands after the computations already issued, at most
-  // two. Otherwise closely spaced passes of one channel can keep the
-  // segment in use for good. The target of the next head word is
-  // registered, so the hold is an exact copy of the head, one cycle early.
+  // While the head word waits for a computation that still reads its
+  // segment, the channel issues no further computation with that segment.
+  // Otherwise closely spaced passes of one channel can keep the segment in
+  // use for good. A free segment does not hold the channel, because a lost
+  // issue slot is never won back at full load. The target of the next head
+  // word and whether it is read are registered, so the hold needs only a
+  // compare with the candidate. The read flag lags the end of a read by one
+  // cycle.
   logic [1:0]  head_next;
   logic [2:0]  count_next;
   logic [2:0]  next_op;
@@ -168,9 +182,11 @@ module prp_part_write
   logic        next_writes;
   logic [3:0]  next_channel;
   logic        next_segment;
+  logic        next_read;
   logic        target_valid;
   logic [3:0]  target_channel;
   logic        target_segment;
+  logic        target_read;
 
   assign head_next  = pop ? head + 2'd1 : head;
   assign count_next = count + 3'(word_valid) - 3'(pop);
@@ -193,13 +209,21 @@ module prp_part_write
       next_channel = next_addr[4:1];
       next_segment = next_addr[0];
     end
+
+    next_read = issue && issue_channel == next_channel && issue_segment == next_segment;
+    for (int stage = 0; stage < STAGES; stage++)
+      if (segment_window[stage] && stage_channel[stage] == next_channel && stage_segment[stage] == next_segment)
+        next_read = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       target_valid <= 1'b0;
-    else
+      target_read  <= 1'b0;
+    end else begin
       target_valid <= count_next != '0 && next_writes;
+      target_read  <= next_read;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -207,7 +231,8 @@ module prp_part_write
     target_segment <= next_segment;
   end
 
-  assign write_hold = target_valid && target_channel == issue_channel && target_segment == issue_segment;
+  assign write_hold = target_valid && target_read && target_channel == issue_channel
+                      && target_segment == issue_segment;
 
   // SRAM PORTS
   // Reads come from the schedule one cycle ahead. Writes take the cycles
@@ -250,6 +275,7 @@ module prp_part_write
       assert (count <= 3'(DEPTH));
       assert (target_valid == (head_valid && (is_orbit && !drop || is_clock || is_epoch)));
       assert (!target_valid || target_channel == channel && target_segment == segment);
+      assert (!(target_valid && window_read && !target_read));
     end
   end
 
