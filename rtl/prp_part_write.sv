@@ -173,62 +173,88 @@ module prp_part_write
   // use for good. A free segment does not hold the channel, because a lost
   // issue slot is never won back at full load. The target of the next head
   // word and whether it is read are registered, so the hold needs only a
-  // compare with the candidate. The read flag lags the end of a read by one
-  // cycle.
-  logic [1:0]  head_next;
-  logic [2:0]  count_next;
-  logic [2:0]  next_op;
-  logic [9:0]  next_addr;
-  logic        next_writes;
-  logic [3:0]  next_channel;
-  logic        next_segment;
-  logic        next_read;
+  // compare with the candidate. Both are worked out for the head staying and
+  // for the head popping, and the pop only selects between them, since it
+  // settles late. The read flag lags the end of a read by one cycle.
+  function automatic logic [5:0] write_target(input logic [2:0] word_op_in, input logic [9:0] word_addr_in);
+    logic       writes;
+    logic [3:0] target_channel_of;
+    logic       target_segment_of;
+    writes            = (word_op_in == OP_ORBIT && word_addr_in[9:8] != 2'd3) || word_op_in == OP_CLOCK
+                        || word_op_in == OP_EPOCH;
+    target_channel_of = word_addr_in[7:4];
+    target_segment_of = word_addr_in[3];
+    if (word_op_in == OP_CLOCK) begin
+      target_channel_of = word_addr_in[6:3];
+      target_segment_of = word_addr_in[2];
+    end else if (word_op_in == OP_EPOCH) begin
+      target_channel_of = word_addr_in[4:1];
+      target_segment_of = word_addr_in[0];
+    end
+    return {writes, target_channel_of, target_segment_of};
+  endfunction
+
+  function automatic logic read_now(input logic [3:0] target_channel_of, input logic target_segment_of);
+    logic read;
+    read = issue && issue_channel == target_channel_of && issue_segment == target_segment_of;
+    for (int stage = 0; stage < STAGES; stage++)
+      if (segment_window[stage] && stage_channel[stage] == target_channel_of
+          && stage_segment[stage] == target_segment_of)
+        read = 1'b1;
+    return read;
+  endfunction
+
   logic        target_valid;
   logic [3:0]  target_channel;
   logic        target_segment;
   logic        target_read;
+  logic [5:0]  arriving;            // target of the word arriving now
+  logic [5:0]  following;           // target of the entry after the head
+  logic [5:0]  stay_target;
+  logic        stay_valid;
+  logic [5:0]  pop_target;
+  logic        pop_valid;
 
-  assign head_next  = pop ? head + 2'd1 : head;
-  assign count_next = count + 3'(word_valid) - 3'(pop);
+  assign arriving  = write_target(word_op, word_addr);
+  assign following = write_target(entry_op[head + 2'd1], entry_addr[head + 2'd1]);
 
+  // An arriving word becomes the head only of a buffer that is empty then.
   always_comb begin
-    next_op   = entry_op[head_next];
-    next_addr = entry_addr[head_next];
-    if (word_valid && tail == head_next) begin
-      next_op   = word_op;
-      next_addr = word_addr;
+    stay_target = {target_valid, target_channel, target_segment};
+    stay_valid  = count != '0;
+    if (count == '0) begin
+      stay_target = arriving;
+      stay_valid  = word_valid;
     end
-
-    next_writes  = (next_op == OP_ORBIT && next_addr[9:8] != 2'd3) || next_op == OP_CLOCK || next_op == OP_EPOCH;
-    next_channel = next_addr[7:4];
-    next_segment = next_addr[3];
-    if (next_op == OP_CLOCK) begin
-      next_channel = next_addr[6:3];
-      next_segment = next_addr[2];
-    end else if (next_op == OP_EPOCH) begin
-      next_channel = next_addr[4:1];
-      next_segment = next_addr[0];
+    pop_target = following;
+    pop_valid  = count > 3'd1;
+    if (count == 3'd1) begin
+      pop_target = arriving;
+      pop_valid  = word_valid;
     end
-
-    next_read = issue && issue_channel == next_channel && issue_segment == next_segment;
-    for (int stage = 0; stage < STAGES; stage++)
-      if (segment_window[stage] && stage_channel[stage] == next_channel && stage_segment[stage] == next_segment)
-        next_read = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target_valid <= 1'b0;
       target_read  <= 1'b0;
+    end else if (pop) begin
+      target_valid <= pop_valid && pop_target[5];
+      target_read  <= read_now(pop_target[4:1], pop_target[0]);
     end else begin
-      target_valid <= count_next != '0 && next_writes;
-      target_read  <= next_read;
+      target_valid <= stay_valid && stay_target[5];
+      target_read  <= read_now(stay_target[4:1], stay_target[0]);
     end
   end
 
   always_ff @(posedge clk) begin
-    target_channel <= next_channel;
-    target_segment <= next_segment;
+    if (pop) begin
+      target_channel <= pop_target[4:1];
+      target_segment <= pop_target[0];
+    end else begin
+      target_channel <= stay_target[4:1];
+      target_segment <= stay_target[0];
+    end
   end
 
   assign write_hold = target_valid && target_read && target_channel == issue_channel
