@@ -286,6 +286,7 @@ module tb_prp_part;
   // PASSES
   logic       tb_write_bank = 1'b0;
   int         last_count = 0;
+  int         pass_spacing = 0;     // least cycles between field 5 words
   logic [1:0] element_of [$];
 
   task automatic send_pass(input logic [63:0] epoch, input logic [15:0] enable,
@@ -369,7 +370,8 @@ module tb_prp_part;
       endcase
       // field 5 keeps issues exactly one period apart across passes
       if (field == 5 && field5_cycle.size() != 0)
-        word.not_before = field5_cycle[field5_cycle.size() - 1] + last_count * PERIOD;
+        word.not_before = field5_cycle[field5_cycle.size() - 1]
+                        + (last_count * PERIOD > pass_spacing ? last_count * PERIOD : pass_spacing);
       pass_queue.push_back(word);
     end
     last_count = count;
@@ -479,6 +481,162 @@ module tb_prp_part;
     check(waited < limit, "partition did not drain");
   endtask
 
+  // ISSUE AND WRITE LOG
+  // Sampled on the falling edge, where the partition's registers are stable.
+  int         issue_cycle [$];
+  int         issue_chan [$];
+  logic       issue_seg [$];
+  int         write_cycle [$];
+  int         write_port [$];         // orbit axis, or 3 for the clock SRAM
+  logic [7:0] write_addr [$];
+  int         select_cycle [$];       // a SELECT leaves the head
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (u_dut.issue) begin
+        issue_cycle.push_back(cycle);
+        issue_chan.push_back(int'(u_dut.issue_channel));
+        issue_seg.push_back(u_dut.issue_segment);
+      end
+      for (int axis = 0; axis < AXES; axis++)
+        if (u_dut.orbit_we[axis]) begin
+          write_cycle.push_back(cycle);
+          write_port.push_back(axis);
+          write_addr.push_back(u_dut.orbit_addr[axis]);
+        end
+      if (u_dut.clock_we) begin
+        write_cycle.push_back(cycle);
+        write_port.push_back(3);
+        write_addr.push_back({1'b0, u_dut.clock_addr});
+      end
+      if (u_dut.u_write.pop && u_dut.u_write.is_select)
+        select_cycle.push_back(cycle);
+    end
+  end
+
+  function automatic int landing(input int port, input logic [7:0] addr, input int after);
+    foreach (write_cycle[index])
+      if (write_cycle[index] >= after && write_port[index] == port && write_addr[index] == addr)
+        return write_cycle[index];
+    return -1;
+  endfunction
+
+  function automatic int issues_of(input int channel, input int from, input int to);
+    int count;
+    count = 0;
+    foreach (issue_cycle[index])
+      if (issue_chan[index] == channel && issue_cycle[index] >= from && issue_cycle[index] < to)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int next_issue(input int channel, input int after);
+    foreach (issue_cycle[index])
+      if (issue_chan[index] == channel && issue_cycle[index] >= after)
+        return index;
+    return -1;
+  endfunction
+
+  // the candidate is valid from the second cycle after the previous issue
+  task automatic wait_grid(input int channel, input int lead);
+    while (!(u_dut.u_issue.candidate_valid && u_dut.issue_channel == 4'(channel)
+             && u_dut.phase == 6'(PERIOD - 1 - lead)))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_issue(input int channel);
+    do
+      @(negedge clk);
+    while (!(u_dut.issue && u_dut.issue_channel == 4'(channel)));
+    @(negedge clk);
+  endtask
+
+  // A write must land with at most a given number of the channel's
+  // computations issued between its start and its landing.
+  int longest_wait;
+
+  task automatic check_landing(input int port, input logic [7:0] addr, input int start,
+                               input int channel, input int most, input string name,
+                               output int land);
+    int count;
+    land = landing(port, addr, start);
+    count = issues_of(channel, start, land < 0 ? cycle : land);
+    longest_wait = count > longest_wait ? count : longest_wait;
+    check(land >= 0 && count <= most,
+          $sformatf("%s: word %0d/%h landed at cycle %0d after %0d computations of channel %0d, started %0d",
+                    name, port, addr, land, count, channel, start));
+  endtask
+
+  // The first computation of a channel issued after a SELECT left the head
+  // must use the new segment.
+  task automatic check_select(input int mark, input int channel, input logic segment,
+                              input int distance, input string name);
+    int index;
+    int gap;
+    if (select_cycle.size() <= mark) begin
+      check(1'b0, $sformatf("%s: SELECT did not leave the head", name));
+      return;
+    end
+    index = next_issue(channel, select_cycle[mark] + 1);
+    gap = index < 0 ? -1 : issue_cycle[index] - select_cycle[mark];
+    check(index >= 0 && issue_seg[index] == segment,
+          $sformatf("%s: channel %0d issued at cycle %0d with segment %0d, %0d cycles after its SELECT of %0d",
+                    name, channel, index < 0 ? -1 : issue_cycle[index],
+                    index < 0 ? -1 : int'(issue_seg[index]), gap, segment));
+    if (distance > 0)
+      check(gap == distance, $sformatf("%s: channel %0d issued %0d cycles after its SELECT, not %0d",
+                                       name, channel, gap, distance));
+  endtask
+
+  // TIMED WORDS
+  // Words sent at a set point of the issue grid while the passes go out.
+  // This is a process of its own rather than a fork, because Verilator lost
+  // the fork's join when it split the long test block.
+  logic segment_cases = 1'b0;
+  int   timed_case = 0;
+  int   timed_start [6];
+  logic timed_segment;
+
+  initial forever begin
+    wait (timed_case != 0);
+    case (timed_case)
+      // one word of channel 5's selected segment per pass, long after its
+      // last read, at six points around the channel's grid cycle
+      1: for (int lead = 0; lead < 6; lead++) begin
+        wait_grid(5, lead);
+        timed_start[lead] = cycle;
+        queue_write(OP_ORBIT, {2'd0, 4'd5, timed_segment, 3'd0},
+                    {24'd0, orbit[5][timed_segment][0][0]});
+        repeat (2 * PERIOD) @(negedge clk);
+      end
+      // SELECT of channel 5 and a write to its old segment behind it
+      2: begin
+        wait_issue(5);
+        wait_grid(5, 3);
+        timed_start[0] = cycle;
+        queue_write(OP_SELECT, 10'd5, 64'd1);
+        queue_write(OP_ORBIT, {2'd1, 4'd5, 1'b0, 3'd0}, {24'd0, orbit[5][0][1][0]});
+      end
+      // SELECT alone
+      3: begin
+        wait_issue(5);
+        wait_grid(5, 3);
+        queue_write(OP_SELECT, 10'd5, 64'd0);
+      end
+      // channel 4's selected segment, then a word for channel 7
+      default: begin
+        repeat (3) wait_issue(4);
+        timed_start[0] = cycle;
+        for (int axis = 0; axis < AXES; axis++)
+          queue_write(OP_ORBIT, {2'(axis), 4'd4, timed_segment, 3'd0},
+                      {24'd0, orbit[4][timed_segment][axis][0]});
+        queue_write(OP_CLOCK, {3'd0, 4'd4, timed_segment, 2'd0}, {24'd0, clock_word[4][timed_segment][0]});
+        queue_write(OP_ORBIT, {2'd2, 4'd7, 1'b1, 3'd5}, {24'd0, orbit[7][1][2][5]});
+      end
+    endcase
+    timed_case = 0;
+  end
+
   // TEST
   logic [63:0] epoch;
   logic [63:0] interval;
@@ -587,6 +745,10 @@ module tb_prp_part;
     send_pass(epoch + 20 * interval, 16'hFFFF, 2'd0, 1'b1, 16'h0000);
     wait_idle(2000);
 
+    // segment writes and SELECT at the issue grid
+    segment_cases = 1'b1;
+    wait (!segment_cases);
+
     check(results == predicted, $sformatf("%0d results for %0d predicted", results, predicted));
     check(write_credits == 4 && atmos_credits == ATM_DEPTH, "credits not returned");
     check(scan_out == 4'd0, "scan_out not tied");
@@ -596,6 +758,79 @@ module tb_prp_part;
     else
       $display("FAIL tb_prp_part LANES %0d", LANES);
     $finish;
+  end
+
+  // SEGMENT CASES
+  // These run from a process of their own, with a single call of send_pass,
+  // to keep the test block's coroutine small. The timed words go out beside
+  // the passes.
+  initial begin
+    int          first;
+    int          mark;
+    int          start;
+    int          land;
+    int          passes;
+    int          pass_index;
+    logic [15:0] enable;
+    wait (segment_cases);
+    pass_index = 21;
+    for (int test = 0; test < 4; test++) begin
+      first = results;
+      mark = select_cycle.size();
+      passes = test == 0 ? 8 : test == 3 ? 18 : 3;
+      enable = test == 3 ? 16'h0010 : 16'hFFFF;
+      timed_segment = select_model[test == 3 ? 4 : 5];
+      timed_case = test + 1;
+      // Two periods between passes of one channel give the sequencer's
+      // spacing at LANES = 3, issues 64 and 128 cycles apart, so that the
+      // segment is read without a break. The bench's own spacing, 32 and
+      // 160 cycles, leaves a 4-cycle gap in the reads.
+      pass_spacing = test == 3 ? 2 * PERIOD : 0;
+      for (int pass = 0; pass < passes; pass++) begin
+        // the model takes the SELECT in the pass that it is sent in
+        if (pass == 1 && (test == 1 || test == 2))
+          select_model[5] = test == 1;
+        send_pass(epoch + 64'(pass_index) * interval, enable, 2'(pass_index % 2), 1'b0, 16'h0000);
+        pass_index++;
+      end
+      wait (timed_case == 0);
+      wait_idle(3000);
+      longest_wait = 0;
+
+      case (test)
+        0: begin
+          check_spacing(first, passes * CHANNELS, "free segment writes");
+          for (int lead = 0; lead < 6; lead++)
+            check_landing(0, {4'd5, timed_segment, 3'd0}, timed_start[lead], 5, 1,
+                          $sformatf("free segment write, lead %0d", lead), land);
+          $display("cycle %0d: free segment writes, %0d results, up to %0d computations before a landing",
+                   cycle, results, longest_wait);
+        end
+        1: begin
+          check_spacing(first, passes * CHANNELS, "SELECT and old segment write");
+          check_select(mark, 5, 1'b1, 0, "SELECT and old segment write");
+          check_landing(1, {4'd5, 1'b0, 3'd0}, timed_start[0], 5, 1, "old segment write", land);
+          $display("cycle %0d: SELECT and old segment write, %0d results", cycle, results);
+        end
+        2: begin
+          check_spacing(first, passes * CHANNELS, "SELECT alone");
+          check_select(mark, 5, 1'b0, 1, "SELECT alone");
+          $display("cycle %0d: SELECT alone, %0d results", cycle, results);
+        end
+        default: begin
+          start = timed_start[0];
+          for (int port = 0; port < 4; port++) begin
+            check_landing(port, port == 3 ? {1'b0, 4'd4, timed_segment, 2'd0} : {4'd4, timed_segment, 3'd0},
+                          start, 4, 2, "selected segment write", land);
+            start = land < 0 ? start : land;
+          end
+          check_landing(2, {4'd7, 1'b1, 3'd5}, start, 4, 2, "word behind", land);
+          $display("cycle %0d: selected segment writes, %0d results, up to %0d computations before a landing",
+                   cycle, results, longest_wait);
+        end
+      endcase
+    end
+    segment_cases = 1'b0;
   end
 
   initial begin
