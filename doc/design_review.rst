@@ -505,7 +505,9 @@ must show the fix.
        full load, and the candidate takes the select with the head's SELECT
        applied, so that a write to the segment just left is not taken for a
        write to the selected one.
-     - bench run ``partial`` (selected-segment write phase) at LANES = 3
+     - bench run ``partial`` (selected-segment write phase) at LANES = 3,
+       partition unit bench (free segment at full load, SELECT then a
+       write to the segment just left, SELECT alone, one channel)
    * - 54
      - The head compare of the sample buffer follows the SRAM's access time
        and drove the gate enables of the current samples. After the top's
