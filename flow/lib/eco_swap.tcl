@@ -43,16 +43,18 @@ proc in_clock_tree {inst} {
   return 0
 }
 
+# Instances are found through the database pins of the timer's pins. A name taken from a pin's
+# full name lacks the escapes that the database keeps for a bus index, so registers such as
+# bist_fail[3] were never found and kept their flavour (a -4.3 ps output path of part-12).
 proc path_cells {path_end {registers 0}} {
   set cells {}
   foreach pin [[$path_end path] pins] {
-    set name [get_full_name $pin]
-    set slash [string last / $name]
-    if {$slash < 0} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       continue
     }
-    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [in_clock_tree $inst] || [lsearch -exact $cells $inst] >= 0} {
+    set inst [$iterm getInst]
+    if {[in_clock_tree $inst] || [lsearch -exact $cells $inst] >= 0} {
       continue
     }
     if {![is_register $inst] || ($registers && [[$inst getMaster] isSequential])} {
@@ -120,10 +122,9 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set name [get_full_name $driver]
-    set inst [$db_block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst ne "NULL" && ![is_register $inst]} {
-      dict set changes [$inst getName] SL
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm ne "NULL" && $iterm ne "" && ![is_register [$iterm getInst]]} {
+      dict set changes [[$iterm getInst] getName] SL
     }
   }
 }
