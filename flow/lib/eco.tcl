@@ -132,6 +132,9 @@ remove_fillers
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$db_block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+# Buffers come out before the incremental global route, which cannot take a pin net that loses
+# its routed segment (GRT-0703 on top-12).
+source flow/lib/stream_hold.tcl
 global_route -start_incremental
 
 # GATES WITH A CONSTANT ENABLE
@@ -575,8 +578,6 @@ set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $scan_ports
 repair_design -slew_margin 20
 set_case_analysis 0 $scan_ports
-
-source flow/lib/stream_hold.tcl
 
 # Flat timing takes the stream budgets from the register nearest the mean of every register on
 # the die. At FF that one lies 17 ps before the top's own mean, where sign-off of the top takes

@@ -82,6 +82,9 @@ remove_fillers
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$db_block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+# Buffers come out before the incremental global route, which cannot take a pin net that loses
+# its routed segment (GRT-0703 on top-12).
+source flow/lib/stream_hold.tcl
 global_route -start_incremental
 array set master_before {}
 foreach inst [$db_block getInsts] {
@@ -97,7 +100,6 @@ set scan_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $scan_ports
 repair_design -slew_margin 10
 set_case_analysis 0 $scan_ports
-source flow/lib/stream_hold.tcl
 set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {veh_valid veh_data* eph_valid eph_data* res_ready}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
 unset_case_analysis [get_ports scan_in*]
