@@ -158,6 +158,7 @@ module prp_merge (
   // none is left.
   logic [3:0] remaining;       // partitions of the current pass still to send
   logic [1:0] turn;
+  logic [3:0] serving;         // one-hot copy of turn for the result data select
   logic       head_full;
   logic       head_last;
   logic       send;
@@ -202,14 +203,23 @@ module prp_merge (
     if (!rst_n) begin
       remaining <= '0;
       turn      <= '0;
+      serving   <= 4'b0001;
     end else if (queue_pop) begin
       remaining <= queue_parts[queue_head];
       turn      <= first_part;
+      serving   <= 4'b0001 << first_part;
     end else begin
       remaining <= remaining_next;
       if (send) begin
-        turn <= turn_after;
+        turn    <= turn_after;
+        serving <= 4'b0001 << turn_after;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (serving == 4'b0001 << turn);
     end
   end
 
@@ -266,10 +276,21 @@ module prp_merge (
     end
   end
 
+  // The 128 data bits take an AND-OR select on the one-hot copy, so that the
+  // two turn bits do not fan out to every bit across the die.
+  logic [127:0] head_data;
+
+  always_comb begin
+    head_data = '0;
+    for (int p = 0; p < 4; p++)
+      if (serving[p])
+        head_data = head_data | skid_data[p][read_entry[p]];
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (send && entry_write == 1'(k)) begin
-        entry_data[k]       <= skid_data[turn][read_entry[turn]];
+        entry_data[k]       <= head_data;
         entry_chan[k]       <= {turn, skid_chan[turn][read_entry[turn]]};
         entry_elem[k]       <= skid_elem[turn][read_entry[turn]];
       end

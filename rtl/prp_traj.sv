@@ -100,10 +100,9 @@ module prp_traj (
   logic       waiting;
 
   // A request that has taken every entry cannot be given back, since no
-  // later sample could enter, so it is committed.
-  // It also waits while a popped sample is still on its way to the current
-  // samples, so that the committed copy includes it.
-  logic popped;
+  // later sample could enter, so it is committed. A commit waits while a pop
+  // is still to be counted, so that it includes that sample.
+  logic popped;                // counted and moved into the current samples now
 
   assign commit = taken != '0 && !popped
                   && (pos_commit || !run || waiting && occupancy == 7'(DEPTH) && stored == '0 && !write_pending);
@@ -128,14 +127,14 @@ module prp_traj (
         stored <= stored + taken + {6'd0, write_pending};
         taken  <= '0;
       end else begin
-        if (pop)
+        if (popped)
           head <= head + 6'd1;
-        stored <= stored + {6'd0, write_pending} - {6'd0, pop};
+        stored <= stored + {6'd0, write_pending} - {6'd0, popped};
         if (commit) begin
           committed_head <= head;
-          taken          <= {6'd0, pop};
+          taken          <= '0;
         end else begin
-          taken <= taken + {6'd0, pop};
+          taken <= taken + {6'd0, popped};
         end
       end
       occupancy <= occupancy_next;
@@ -176,8 +175,9 @@ module prp_traj (
   end
 
   // SAMPLE SRAM
-  // The head is read only while a request waits, and its word is used in
-  // the cycle it arrives, because the macro output is not held.
+  // The head is read only while a request waits, and its word is registered
+  // in the cycle it arrives, because the macro output is not held. The next
+  // read waits until the decision on that word has moved the head.
   logic         read_issue;
   logic         read_returning;
   logic         sram_ce;
@@ -186,7 +186,8 @@ module prp_traj (
   logic [255:0] sram_rdata;               // bits 63:58 are reserved
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_issue = waiting && !write_pending && !read_returning && !flushing && stored != '0;
+  assign read_issue = waiting && !write_pending && !read_returning && !popped && !compute_start && !flushing
+                      && stored != '0;
   assign sram_ce    = write_pending || read_issue;
   assign sram_addr  = write_pending ? tail : head;
 
@@ -234,19 +235,24 @@ module prp_traj (
   assign pop            = read_returning && head_not_later;
 
   // STAGED SAMPLE
-  // Every returning word is registered, and a popped one is moved into the
-  // current samples a cycle later. The wide compare after the macro's access
-  // time then reaches only the pointers and the popped flag, not the gate
-  // enables of the current samples. A pop that a cancel gives back is not
-  // moved, since the cancel restores the committed copy anyway.
+  // Every returning word is registered with the head decision on it, and the
+  // decision acts a cycle later. The wide compare after the macro's access
+  // time then ends at two flags, and the pointers and the gate enables of the
+  // current and committed samples start from registers. A pop that a cancel
+  // gives back is dropped, since the cancel restores the committed copy
+  // anyway.
   sample_t    staged;
   logic [1:0] staged_elem;
+  logic       found_later;           // the word returned is past the request
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flushing)
-      popped <= 1'b0;
-    else
-      popped <= pop && !cancel;
+    if (!rst_n || flushing) begin
+      popped      <= 1'b0;
+      found_later <= 1'b0;
+    end else begin
+      popped      <= pop && !cancel;
+      found_later <= read_returning && !head_not_later && run && !cancel;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -259,11 +265,23 @@ module prp_traj (
   // CURRENT SAMPLES
   // A cancel leaves the current samples alone and marks every element as
   // restored, which reads the committed copy until the element's next pop.
+  // The committed copy is taken a cycle after the commit, from a register,
+  // so that run and the pass fix do not reach its gate enables. It still
+  // copies the current samples and restored flags of the commit cycle,
+  // because a commit excludes a pending pop and a cancel stops the copy.
   sample_t    current [4];
   logic [3:0] current_valid;
   sample_t    committed [4];
   logic [3:0] committed_valid;
   logic [3:0] restored;
+  logic       copying;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flushing)
+      copying <= 1'b0;
+    else
+      copying <= commit && !cancel;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
@@ -278,7 +296,7 @@ module prp_traj (
           restored[elem] <= 1'b1;
         else if (popped && staged_elem == 2'(elem))
           restored[elem] <= 1'b0;
-        if (commit && !cancel && !restored[elem])
+        if (copying && !restored[elem])
           committed_valid[elem] <= current_valid[elem];
       end
     end
@@ -288,7 +306,7 @@ module prp_traj (
     for (int elem = 0; elem < 4; elem++) begin
       if (popped && staged_elem == 2'(elem))
         current[elem] <= staged;
-      if (commit && !cancel && !restored[elem])
+      if (copying && !restored[elem])
         committed[elem] <= current[elem];
     end
   end
@@ -325,13 +343,30 @@ module prp_traj (
   logic [31:0]        finish_offset;     // product bits 51:20
   logic [39:0]        new_pos;
 
-  assign compute_start = read_returning && !head_not_later;
+  assign compute_start = found_later;
   assign chosen_valid  = (restored & committed_valid) | (~restored & current_valid);
+
+  // The choice of copy is registered one-hot at the decision, so that the
+  // requested element does not select 912 bits through a wide mux.
+  logic [3:0] choose_current;
+  logic [3:0] choose_committed;
+
+  always_ff @(posedge clk) begin
+    if (compute_start)
+      for (int elem = 0; elem < 4; elem++) begin
+        choose_current[elem]   <= request_elem == 2'(elem) && chosen_valid[elem] && !restored[elem];
+        choose_committed[elem] <= request_elem == 2'(elem) && chosen_valid[elem] && restored[elem];
+      end
+  end
 
   always_comb begin
     chosen = '0;
-    if (chosen_valid[request_elem])
-      chosen = restored[request_elem] ? committed[request_elem] : current[request_elem];
+    for (int elem = 0; elem < 4; elem++) begin
+      if (choose_current[elem])
+        chosen = chosen | current[elem];
+      if (choose_committed[elem])
+        chosen = chosen | committed[elem];
+    end
   end
 
   assign delta_t = request_epoch[43:0] - {chosen.time_low, 8'd0};
@@ -446,13 +481,15 @@ module prp_traj (
   assign busy        = write_pending || read_returning || popped || pos_pending;
 
   // CHECKS
-  // The read after a pop returns two cycles later, and a pass is fixed only
-  // after its position is computed, so a popped sample is always in place
-  // before the head decision that starts the position and before a fix.
+  // A read waits for the decision on the word before it, and a pass is
+  // fixed only after its position is computed, so a popped sample is always
+  // in place before the decision that starts the position and before a fix.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(popped && read_returning));
       assert (!(popped && pos_commit));
+      assert (!(popped && compute_start));
+      assert (!(copying && load_chosen));
     end
   end
 
