@@ -512,9 +512,15 @@ must show the fix.
      - The head compare of the sample buffer follows the SRAM's access time
        and drove the gate enables of the current samples. After the top's
        ECO rounds those enables missed setup by 55.2 ps at SS (52
-       endpoints, top-11).
+       endpoints, top-11). With only the enables moved, the compare then
+       drove the pointers and counters (-159.5 ps routed, top-12), ``run``
+       the committed copy's gates (-124.5 ps) and the requested element the
+       chosen-sample mux (-96.5 ps).
      - medium
-     - The returning word is registered, and a popped sample moves into the
-       current samples a cycle later. A commit waits for the move.
+     - The returning word is registered with the decision on it, which acts
+       a cycle later on the pointers, counters and current samples. A
+       commit waits for a pending pop, and the committed copy is taken a
+       cycle after the commit. The chosen copy is selected one-hot from a
+       register.
      - unit bench of the trajectory buffer, every bench run, the top's setup
        at sign-off

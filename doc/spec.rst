@@ -504,11 +504,15 @@ committed head and a committed copy of the four current samples. A cancel
 returns the head to the committed one and marks every element as restored,
 so that it reads the committed copy until its next pop, and the pass takes
 exactly the samples up to its new epoch. Every word that the sample SRAM
-returns is registered, and a popped one is moved into the current samples a
-cycle later, so that the head compare after the macro's access time drives
-only the pointers and a popped flag, not the gate enables of the current
-samples. A commit waits for that move. The interpolator copies the chosen
-sample a cycle after the head decision. Fixing, or clearing ``run``, commits
+returns is registered with the head decision on it, and the decision acts a
+cycle later: a pop moves the head, the counters and the current sample, and
+a later word starts the position. The next read waits for that, so each
+sample popped takes three cycles. A commit waits for a pending pop, and the
+committed copy is taken a cycle after the commit. The head compare, which
+follows the macro's access time, therefore ends at two flags, and ``run``
+and the fix reach no gate enable in one cycle. The interpolator copies the
+chosen sample, selected by a one-hot choice registered at the decision, a
+cycle after it. Fixing, or clearing ``run``, commits
 them and frees their entries. A request that has taken all 64 entries is
 committed at once, since no later sample could enter to end it. A flush
 clears the pointers, both copies of the current samples and the beat pairing.
