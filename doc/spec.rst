@@ -506,13 +506,17 @@ so that it reads the committed copy until its next pop, and the pass takes
 exactly the samples up to its new epoch. Every word that the sample SRAM
 returns is registered with the head decision on it, and the decision acts a
 cycle later: a pop moves the head, the counters and the current sample, and
-a later word starts the position. The next read waits for that, so each
-sample popped takes three cycles. A commit waits for a pending pop, and the
-committed copy is taken a cycle after the commit. The head compare, which
-follows the macro's access time, therefore ends at two flags, and ``run``
-and the fix reach no gate enable in one cycle. The interpolator copies the
-chosen sample, selected by a one-hot choice registered at the decision, a
-cycle after it. Fixing, or clearing ``run``, commits
+a later word starts the position. The next read waits for that, so a
+popped sample takes three cycles, or four while the host writes a sample
+every other cycle. A request that pops n samples gives its position
+27 + 3n cycles after it is raised. The fix lead at full load holds up to
+21 pops, about 16 while samples arrive at full rate, and more pops make
+that pass late. A commit waits for a pending pop, and the committed copy is
+taken a cycle after the commit. The head compare, which follows the macro's
+access time, therefore ends at two flags, and ``run`` and the fix reach the
+committed copy's gate enables only through a register. The interpolator
+copies the chosen sample, selected by a one-hot choice registered at the
+decision, a cycle after it. Fixing, or clearing ``run``, commits
 them and frees their entries. A request that has taken all 64 entries is
 committed at once, since no later sample could enter to end it. A flush
 clears the pointers, both copies of the current samples and the beat pairing.
