@@ -88,6 +88,11 @@ module prp_tb;
   localparam int READ_CYCLES = LANES == 3 ? 156 : 182;    // a computation reads its segment
   localparam int WRITE_CYCLES = LANES == 3 ? 40 : 24;     // a word with no earlier word waiting
   localparam int SELECTED_LIMIT = 4000;
+  localparam logic [63:0] HOLD_CHANNELS = 64'h7;
+  localparam int HOLD_PASSES = 8;
+  localparam int TRAFFIC_BURSTS = 96;
+  localparam int BURST_WORDS = 9;
+  localparam int SINGLE_WORDS = 12;
 
   typedef struct packed {
     orbit_poly_t [1:0][2:0] orbit;
@@ -254,6 +259,7 @@ module prp_tb;
   // EPHEMERIS MODEL
   channel_state_t eph_now [64];
   channel_state_t versions [64][$];
+  longint version_cycle [64][$];   // transfer of the word that made the version, -1 once settled
   int version_index [64];
   logic [2:0][31:0] staged_iono;
   logic [2:0][31:0] staged_tropo;
@@ -263,12 +269,15 @@ module prp_tb;
     state = eph_now[channel];
     state.clear = clear;
     versions[channel].push_back(state);
+    version_cycle[channel].push_back(cycle);
   endfunction
 
   function automatic void eph_settle();
     for (int c = 0; c < channels; c++) begin
       versions[c].delete();
+      version_cycle[c].delete();
       push_version(c, 1'b0);
+      version_cycle[c][0] = -1;
       version_index[c] = 0;
     end
   endfunction
@@ -1008,6 +1017,12 @@ module prp_tb;
       for (int v = version_index[channel] + 1; v <= version; v++)
         if (versions[channel][v].clear) history_clear(channel);
       version_index[channel] = version;
+
+      // The computation was issued at least one read time before its result, and a write waits for every
+      // computation that still reads its segment, so no word transferred after the issue can show.
+      if (version_cycle[channel][version] > cycle - READ_CYCLES)
+        fail($sformatf("pass %0d channel %0d: result at cycle %0d uses a word transferred at cycle %0d, %s",
+                       sb_passes, channel, cycle, version_cycle[channel][version], "after its issue"));
     end
 
     expected_valid = history_valid[channel][sb_element];
@@ -1491,6 +1506,83 @@ module prp_tb;
       if (!last_seen[c] ||
           predict(eph_now[c], last_epoch[c], last_receiver[c], sb_code_scale, sb_carrier_scale) != last_phases[c])
         fail($sformatf("channel %0d does not use its final ephemeris at the end", c));
+  endtask
+
+  // SELECTED SEGMENT HOLD
+  // Three channels alone in partition 0 issue every pass, less than a read time apart at least in every other
+  // pass, and each write to a segment that they read relies on the issue hold. Channel 0 reads segment 1 and
+  // channels 1 and 2 read segment 0.
+  function automatic longint spacing_pair(int pass);
+    return ((pass_begin_cycle[pass - 1] - pass_begin_cycle[pass - 2]) << 32) |
+           (pass_begin_cycle[pass] - pass_begin_cycle[pass - 1]);
+  endfunction
+
+  task automatic test_segment_hold();
+    longint quiet [$];
+    longint pair;
+    bit known;
+    int first;
+    int channel;
+    int segment;
+    int index;
+    orbit_poly_t [2:0] spare;
+
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 1000000);
+    queue_load(HOLD_CHANNELS);
+    queue_channel(0, 1, 0, 1'b1);
+    queue_channel(2, 1, 0, 1'b0);
+    configure(1, HOLD_CHANNELS, FIRST_EPOCH, INTERVAL);
+    start_run();
+    wait_passes(4);
+
+    // spacing of consecutive passes with no ephemeris traffic
+    first = sb_passes;
+    wait_passes(first + HOLD_PASSES);
+    for (int k = first; k < sb_passes; k++) quiet.push_back(spacing_pair(k));
+
+    // SELECT words of disabled channels and writes to an idle segment hold no channel, so the passes keep
+    // their spacing. Short bursts fill the write buffer, and each starts one cycle later than the one two
+    // passes before, so that the words reach its head at every point of the issue pattern.
+    spare = orbit_content(1, 1, 0);
+    first = sb_passes;
+    for (int burst = 0; burst < TRAFFIC_BURSTS; burst++) begin
+      wait_passes(sb_passes + 1);
+      repeat (burst / 2 % (2 * PERIOD)) @(negedge clk);
+      for (int i = 0; i < BURST_WORDS; i++) begin
+        index = (burst * BURST_WORDS + i) % 8;
+        if (i % 2 == 0) eph_queue.push_back(eph_word(OP_ORBIT, 1, 0, 1, index, spare[0][index]));
+        else eph_queue.push_back(eph_word(OP_SELECT, 8 + index, 0, 0, 0, 40'(burst % 2)));
+      end
+    end
+    wait_eph_idle();
+    wait_passes(sb_passes + 2);
+    for (int k = first + 1; k < sb_passes; k++) begin
+      pair = spacing_pair(k);
+      known = 1'b0;
+      foreach (quiet[i]) if (quiet[i] == pair) known = 1'b1;
+      if (!known)
+        fail($sformatf("passes %0d to %0d began %0d and %0d cycles apart during idle-segment and SELECT words, %s",
+                       k - 2, k, pair >> 32, pair[31:0], "a spacing that the passes without them never had"));
+    end
+
+    // Single clock words for the selected segments, each sent at another point of the issue pattern. The
+    // computation in flight reads its clock words last, so one that lands early shows in its result.
+    for (int i = 0; i < SINGLE_WORDS; i++) begin
+      wait_passes(sb_passes + 1);
+      repeat ((i * 29) % (3 * PERIOD)) @(negedge clk);
+      channel = i % 3;
+      segment = channel == 0;
+      index = i % 4;
+      eph_queue.push_back(eph_word(OP_CLOCK, channel, 0, segment, index,
+                                   clock_content(channel, segment, index, i + 1)));
+      wait_eph_idle();
+    end
+    wait_passes(sb_passes + 3);
+    stop_run();
+    for (int c = 0; c < 3; c++)
+      if (!last_seen[c] ||
+          predict(eph_now[c], last_epoch[c], last_receiver[c], sb_code_scale, sb_carrier_scale) != last_phases[c])
+        fail($sformatf("segment hold: channel %0d does not use its final ephemeris at the end", c));
   endtask
 
   task automatic test_backpressure();
@@ -2513,6 +2605,8 @@ module prp_tb;
   initial begin
     wait (run_code == 4);
     test_ephupdate();
+    core_restart();
+    test_segment_hold();
     run_done = 1'b1;
   end
 
