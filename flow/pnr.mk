@@ -60,13 +60,13 @@ build/prp_part/route.odb: $(call content,build/prp_part/cts.odb flow/lib/route.t
 # partition's final report. The partition's detailed route in that stage grew past 30 GB and
 # was stopped by the system (eco-part-4), so its ECO only swaps threshold flavours, which keeps
 # every wire.
-build/prp_top/eco.odb: $(call content,build/prp_top/route.odb flow/lib/eco.tcl flow/lib/stream_hold.tcl \
-  flow/lib/useful_skew.tcl flow/prp_top/trunk_guides.tcl build/prp_part/reports/final_ss.rpt)
+build/prp_top/eco.odb: $(call content,build/prp_top/route.odb flow/lib/eco.tcl flow/lib/useful_skew.tcl \
+  flow/prp_top/trunk_guides.tcl build/prp_part/reports/final_ss.rpt)
 	$(call openroad_stage,prp_top,eco,eco,$(LATE_STAGE))
 
 # A second round of the same ECO on the first one's routed database.
-build/prp_top/eco2.odb: $(call content,build/prp_top/eco.odb flow/lib/eco.tcl flow/lib/stream_hold.tcl \
-  flow/lib/useful_skew.tcl flow/prp_top/trunk_guides.tcl build/prp_part/reports/final_ss.rpt)
+build/prp_top/eco2.odb: $(call content,build/prp_top/eco.odb flow/lib/eco.tcl flow/lib/useful_skew.tcl \
+  flow/prp_top/trunk_guides.tcl build/prp_part/reports/final_ss.rpt)
 	$(call openroad_stage,prp_top,eco,eco2,$(LATE_STAGE) ECO_SOURCE=eco)
 
 build/prp_part/reports/eco_swaps.txt: $(call content,build/prp_part/route.odb flow/lib/eco_swap.tcl)
@@ -84,7 +84,7 @@ build/prp_part/final.odb build/prp_part/final.def build/prp_part/final.v \
 
 # Leaf copies that the second round left on long input wires move halfway to their drivers, and
 # the block is routed again.
-build/prp_top/leaves.odb: $(call content,build/prp_top/eco2.odb flow/lib/eco_leaves.tcl flow/lib/stream_hold.tcl \
+build/prp_top/leaves.odb: $(call content,build/prp_top/eco2.odb flow/lib/eco_leaves.tcl \
   flow/prp_top/trunk_guides.tcl)
 	$(call openroad_stage,prp_top,eco_leaves,leaves,$(LATE_STAGE))
 

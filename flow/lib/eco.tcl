@@ -132,9 +132,6 @@ remove_fillers
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$db_block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-# Buffers come out before the incremental global route, which cannot take a pin net that loses
-# its routed segment (GRT-0703 on top-12).
-source flow/lib/stream_hold.tcl
 global_route -start_incremental
 
 # GATES WITH A CONSTANT ENABLE
