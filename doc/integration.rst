@@ -496,9 +496,11 @@ the final databases (Runs, section Sign-off 10). Open items:
   ``run`` at 0, at least 80 cycles after clearing it.
 
 The RTL on main after release 1.0.1 fixes a pass before its bank frees
-(design review case 51). Its partition passed sign-off with the release bars
-(so-part-23), and its top missed setup by 55.2 ps (Runs, section Sign-off 11),
-so no views of it are to be delivered yet.
+(design review case 51), holds a channel's issue behind a write to its
+selected segment (case 53) and retimes the trajectory buffer and the
+merge's result select (case 54). Its partition passed every sign-off check
+but the mutants (so-part-24), and no top of it has met setup yet (Runs,
+section Sign-off 12), so no views of it are to be delivered yet.
 
 Views of release 1.0 must not be delivered for new work, since that release
 has the port faults.
