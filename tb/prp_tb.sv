@@ -261,6 +261,7 @@ module prp_tb;
   channel_state_t versions [64][$];
   longint version_cycle [64][$];   // transfer of the word that made the version, -1 once settled
   int version_index [64];
+  int first_use_pass [64][int];    // pass of the first result that uses a version
   logic [2:0][31:0] staged_iono;
   logic [2:0][31:0] staged_tropo;
 
@@ -278,6 +279,7 @@ module prp_tb;
       version_cycle[c].delete();
       push_version(c, 1'b0);
       version_cycle[c][0] = -1;
+      first_use_pass[c].delete();
       version_index[c] = 0;
     end
   endfunction
@@ -1014,8 +1016,10 @@ module prp_tb;
                      expected.carrier));
     end else begin
       expected = seen;
-      for (int v = version_index[channel] + 1; v <= version; v++)
+      for (int v = version_index[channel] + 1; v <= version; v++) begin
         if (versions[channel][v].clear) history_clear(channel);
+        first_use_pass[channel][v] = sb_passes;
+      end
       version_index[channel] = version;
 
       // The computation was issued at least one read time before its result, and a write waits for every
@@ -1583,6 +1587,65 @@ module prp_tb;
       if (!last_seen[c] ||
           predict(eph_now[c], last_epoch[c], last_receiver[c], sb_code_scale, sb_carrier_scale) != last_phases[c])
         fail($sformatf("segment hold: channel %0d does not use its final ephemeris at the end", c));
+  endtask
+
+  // HOLD EDGES
+  // Channels 0 to 2 of every partition issue each pass, and channel 1 reads segment 1. Each burst alternates
+  // writes to the selected segments of the three channels, so that a word reaches the head while its own
+  // channel still reads the segment, and channel 1 words fall in every buffer entry. A word must be seen by its
+  // channel no later than the pass after the one whose result first showed the word ahead of it.
+  localparam logic [63:0] EDGE_CHANNELS = 64'h0007_0007_0007_0007;
+  localparam int EDGE_BURSTS = 4;
+  localparam int EDGE_WORDS = 10;
+
+  task automatic test_hold_edges();
+    int pattern [EDGE_WORDS] = '{1, 0, 1, 2, 1, 1, 0, 1, 2, 1};
+    int word_channel [4][$];
+    int word_version [4][$];
+    int pending [64];
+    int channel;
+    int segment;
+    orbit_poly_t [2:0] orbit;
+
+    vehicle_setup(FIRST_EPOCH, 64'(INTERVAL), 1, 0, 1000000);
+    queue_load(EDGE_CHANNELS);
+    for (int p = 0; p < 4; p++) queue_channel(16 * p + 1, 1, 0, 1'b1);
+    configure(1, EDGE_CHANNELS, FIRST_EPOCH, INTERVAL);
+    start_run();
+    wait_passes(4);
+
+    // bursts to the selected segments
+    for (int burst = 0; burst < EDGE_BURSTS; burst++) begin
+      wait_eph_idle();
+      wait_passes(sb_passes + 2);
+      repeat (burst * 37 % (3 * PERIOD)) @(negedge clk);
+      foreach (pending[c]) pending[c] = versions[c].size();
+      for (int i = 0; i < EDGE_WORDS; i++)
+        for (int p = 0; p < 4; p++) begin
+          channel = 16 * p + pattern[i];
+          segment = pattern[i] == 1;
+          orbit = orbit_content(channel, segment, burst * EDGE_WORDS + i + 3);
+          eph_queue.push_back(eph_word(OP_ORBIT, channel, i % 3, segment, 0, orbit[i % 3][0]));
+          word_channel[p].push_back(channel);
+          word_version[p].push_back(pending[channel]++);
+        end
+    end
+    wait_eph_idle();
+    wait_passes(sb_passes + 4);
+    stop_run();
+
+    for (int p = 0; p < 4; p++)
+      for (int i = 1; i < word_channel[p].size(); i++) begin
+        if (i % EDGE_WORDS == 0) continue;
+        if (!first_use_pass[word_channel[p][i]].exists(word_version[p][i]))
+          fail($sformatf("hold edges: channel %0d never used burst word %0d", word_channel[p][i], i));
+        else if (first_use_pass[word_channel[p][i]][word_version[p][i]] >
+                 first_use_pass[word_channel[p][i - 1]][word_version[p][i - 1]] + 1)
+          fail($sformatf("hold edges: channel %0d first used burst word %0d in pass %0d, %s %0d in pass %0d",
+                         word_channel[p][i], i, first_use_pass[word_channel[p][i]][word_version[p][i]],
+                         "more than one pass after channel", word_channel[p][i - 1],
+                         first_use_pass[word_channel[p][i - 1]][word_version[p][i - 1]]));
+      end
   endtask
 
   task automatic test_backpressure();
@@ -2607,6 +2670,8 @@ module prp_tb;
     test_ephupdate();
     core_restart();
     test_segment_hold();
+    core_restart();
+    test_hold_edges();
     run_done = 1'b1;
   end
 
