@@ -129,3 +129,55 @@ with 1,491 buffers behind the input buffers (552 in top-11's round), and
 its global route stopped with GRT-0232 (congestion too high). The trial of
 sign-off 11 had not routed its result. The step was removed (9bad5db), and
 top-12 was not continued, since its RTL had been superseded.
+
+top-13 is the top of 9bad5db (the retimed trajectory buffer and merge
+select, without the stream-input step) on part-12's views, made in the
+working tree's build folder once part-12 was done. It reached its routed
+database, and its first ECO round was running when the session ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top-13 setup / hold (ps)
+     - top-12 setup / hold (ps)
+     - top-11 setup / hold (ps)
+   * - placement
+     - -17.5 / +12.7
+     - 0.0 / +17.9
+     - -0.7 / +12.6
+   * - clock tree and repair
+     - -28.6 / +10.0
+     - -16.3 / +10.0
+     - -21.8 / +10.0
+   * - global routes, after repair
+     - -81.3 / +3.1
+     - -408.5 / -16.1
+     - -55.0 / 0.0
+   * - routed and extracted, before the ECO rounds
+     - -78.6 / -32.6
+     - -159.5 / -42.7
+     - -110.0 / -35.1
+
+Routed, the top of the new RTL reads 31 ps better than top-11 and 5.5 ps
+worse than ms-10's top at this point (-73.1), which its ECO rounds brought
+to +5.9. The worst paths, read as above:
+
+* ``u_seq.bank_busy_q[1]`` to the gate enable of partition 3
+  (``u_gate_part3.enable``), -78.6 ps, with four wire buffers across the
+  die at its end.
+* ``u_merge.read_entry[0]`` through the skid's entry select to
+  ``u_merge.entry_data``, -75.1 ps. The turn's select is off this path now,
+  and the per-partition entry pointer takes its place.
+* The enables of the gates ``_67016_``, ``_66999_`` and ``_67017_`` and
+  their copies, -57.2 ps and less.
+* ``u_traj.occupancy[5]``, -30.7 ps.
+
+Hold at FF was -2.9 ps at worst on ``down_data``, which the ECO rounds
+repair.
+
+What was not run: the ECO rounds and final stages of top-13, its sign-off,
+flat timing, the project checks and ``make handoff``, and the clean-clone
+release run. The flavour stage's driver above the leaf and the 20 ps of
+added hold uncertainty at the partitions' clock pins were tried on top-11's
+databases only.
