@@ -62,12 +62,17 @@ The mutants step was then run again on a bench with two new checks
 (9135bf5): a result may not use an ephemeris word sent later than one read
 time before it, and SELECT and idle-segment words may not move the spacing
 of bank-limited passes. It caught 26 of 30 (86.7%) and 20 of 20 in control,
-in a run of ``--only mutants`` outside the layout. Mutant 26 (address bit 3
-of the entry behind the head cleared in the hold's target) still survives:
-at LANES = 2 the spacing leaves a gap in every other pass, so a missing hold
-never starves the write, and the spurious hold it makes lasts one cycle and
-was not seen on an issue cycle in about ten stimulus patterns. A reading of
-the other three gives these reasons, which no run has confirmed: 8 resets
+in a run of ``--only mutants`` outside the layout. A third check (2348f69)
+sends bursts of words to the selected segments of three channels and wants
+each word used no later than the pass after the word ahead of it. With it
+the partition's mutants step caught 27 of 30 (90%) and 20 of 20, and the
+top's 28 of 30 and 16 of 20, where mutant 26 of the partition (address bit
+3 of the entry behind the head cleared in the hold's target) and 102 of the
+top (the staying head's target never valid) no longer survive. Top mutant
+104 (the same-cycle issue dropped from the wait for segment 1) survives: a
+sweep of offsets never put the word at the head in the issue cycle. A
+reading of the partition's other three survivors gives these reasons, which
+no run has confirmed: 8 resets
 ``read_pending`` high, but the wrapper's check flag resets on the same edge
 and the flag reloads low on the next, 19 adds a lane step whose result is
 overwritten before any chain reads it, and 24 leaves a pass bank shown free
