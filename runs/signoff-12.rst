@@ -137,8 +137,12 @@ top-12 was not continued, since its RTL had been superseded.
 
 top-13 is the top of 9bad5db (the retimed trajectory buffer and merge
 select, without the stream-input step) on part-12's views, made in the
-working tree's build folder once part-12 was done. It reached its routed
-database, and its first ECO round was running when the session ended.
+working tree's build folder once part-12 was done. It ran to its final
+database and GDS: -52.3 ps after the first ECO round, -54.5 ps after the
+second and the leaves stage, -39.0 ps after the flavour swaps (40 cells,
+latest register 682.1 ps before and 670.0 ps after, against the 637 ps
+that the stage aims at) and -18.7 ps final, hold +26.6 ps at SS. Its
+sign-off and flat timing were not run.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +185,8 @@ to +5.9. The worst paths, read as above:
 Hold at FF was -2.9 ps at worst on ``down_data``, which the ECO rounds
 repair.
 
-What was not run: the ECO rounds and final stages of top-13, its sign-off,
-flat timing, the project checks and ``make handoff``, and the clean-clone
-release run. The flavour stage's driver above the leaf and the 20 ps of
+What was not run: top-13's sign-off, flat timing, the project checks and
+``make handoff``, and the clean-clone release run. Its latest register at
+670.0 ps late points to a flat insertion delay over 600 ps. The flavour stage's driver above the leaf and the 20 ps of
 added hold uncertainty at the partitions' clock pins were tried on top-11's
 databases only.
