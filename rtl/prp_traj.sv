@@ -175,21 +175,27 @@ module prp_traj (
   end
 
   // SAMPLE SRAM
-  // The head is read only while a request waits, and its word is registered
-  // in the cycle it arrives, because the macro output is not held. The next
-  // read waits until the decision on that word has moved the head.
+  // Entries are read in order from the head only while a request waits, and
+  // each word is registered in the cycle it arrives, because the macro output
+  // is not held. A read goes out every cycle without waiting for the decision
+  // on the word before it, so its address skips the entries whose decisions
+  // have not yet moved the head. A word read past the one that ends the
+  // request is dropped.
   logic         read_issue;
   logic         read_returning;
   logic         sram_ce;
   logic [5:0]   sram_addr;
+  logic [5:0]   read_addr;
+  logic [6:0]   in_flight;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] sram_rdata;               // bits 63:58 are reserved
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_issue = waiting && !write_pending && !read_returning && !popped && !compute_start && !flushing
-                      && stored != '0;
+  assign in_flight  = {6'd0, read_returning} + {6'd0, popped};
+  assign read_addr  = head + in_flight[5:0];
+  assign read_issue = waiting && !write_pending && !compute_start && !flushing && stored > in_flight;
   assign sram_ce    = write_pending || read_issue;
-  assign sram_addr  = write_pending ? tail : head;
+  assign sram_addr  = write_pending ? tail : read_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flushing || !run || cancel)
@@ -232,7 +238,7 @@ module prp_traj (
 
   assign head_elem      = sram_rdata[57:56];
   assign head_not_later = {sram_rdata[55:0], 8'd0} <= request_epoch;
-  assign pop            = read_returning && head_not_later;
+  assign pop            = read_returning && head_not_later && !found_later;
 
   // STAGED SAMPLE
   // Every returning word is registered with the head decision on it, and the
@@ -240,7 +246,8 @@ module prp_traj (
   // time then ends at two flags, and the pointers and the gate enables of the
   // current and committed samples start from registers. A pop that a cancel
   // gives back is dropped, since the cancel restores the committed copy
-  // anyway.
+  // anyway. The word that returns with the ending decision was read past
+  // the end and is dropped too.
   sample_t    staged;
   logic [1:0] staged_elem;
   logic       found_later;           // the word returned is past the request
@@ -251,7 +258,7 @@ module prp_traj (
       found_later <= 1'b0;
     end else begin
       popped      <= pop && !cancel;
-      found_later <= read_returning && !head_not_later && run && !cancel;
+      found_later <= read_returning && !head_not_later && !found_later && run && !cancel;
     end
   end
 
@@ -481,12 +488,11 @@ module prp_traj (
   assign busy        = write_pending || read_returning || popped || pos_pending;
 
   // CHECKS
-  // A read waits for the decision on the word before it, and a pass is
-  // fixed only after its position is computed, so a popped sample is always
-  // in place before the decision that starts the position and before a fix.
+  // Decisions come one a word and in order, and a pass is fixed only after
+  // its position is computed, so a popped sample is always in place before
+  // the decision that starts the position and before a fix.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(popped && read_returning));
       assert (!(popped && pos_commit));
       assert (!(popped && compute_start));
       assert (!(copying && load_chosen));

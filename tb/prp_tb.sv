@@ -83,6 +83,8 @@ module prp_tb;
   localparam int SINGLE_CHANNEL = 5;
   localparam logic [63:0] FIVE_CHANNELS = 64'h0000_0000_0000_001F;
   localparam int SPACING_PASSES = 14;
+  localparam logic [31:0] DENSE_INTERVAL = 32'h7E00_0000;   // 63 samples of 2^25 tu
+  localparam int DENSE_SAMPLES = 63;
   localparam int SELECTED_PASSES = 200;              // covered by vehicle samples
   localparam int LATE_WORDS = 24;
   localparam int READ_CYCLES = LANES == 3 ? 156 : 182;    // a computation reads its segment
@@ -1854,6 +1856,32 @@ module prp_tb;
              SPACING_PASSES - 1);
   endtask
 
+  // DENSE VEHICLE SAMPLES
+  // The host may keep up to 63 samples between two pass epochs, so every position request of this run pops
+  // 63 samples. Full-load passes must still start 16 channel periods apart.
+  task automatic test_dense_samples();
+    longint gap;
+    longint longest;
+    vehicle_setup(FIRST_EPOCH, 64'(DENSE_INTERVAL) / 64'(DENSE_SAMPLES), 4, 0,
+                  DENSE_SAMPLES * (SPACING_PASSES + 2) + 1);
+    queue_load(ALL_CHANNELS);
+    configure(4, ALL_CHANNELS, FIRST_EPOCH, DENSE_INTERVAL);
+    start_run();
+    wait_passes(SPACING_PASSES + 1);
+    stop_run();
+    longest = 0;
+    for (int k = 2; k <= SPACING_PASSES; k++) begin
+      gap = pass_begin_cycle[k] - pass_begin_cycle[k - 1];
+      if (gap > longest) longest = gap;
+      if (gap != 64'(16 * PERIOD))
+        fail($sformatf("dense samples: pass %0d began %0d cycles after pass %0d, expected %0d", k, gap, k - 1,
+                       16 * PERIOD));
+    end
+    $display("%0t dense samples: %0d a pass interval, first results %0d cycles apart from pass 1 to pass %0d, longest %0d",
+             $time, DENSE_SAMPLES, (pass_begin_cycle[SPACING_PASSES] - pass_begin_cycle[1]) / (SPACING_PASSES - 1),
+             SPACING_PASSES, longest);
+  endtask
+
   // SELECTED SEGMENT WRITES
   // With channel 0 alone in partition 0 at LANES = 3, the bank-limited passes issue it 64 and 128 cycles
   // apart, so its selected segment is read without a break unless a waiting write holds off the issue.
@@ -2650,6 +2678,8 @@ module prp_tb;
   initial begin
     wait (run_code == 1);
     test_full(ALL_CHANNELS, 16, 1'b1);
+    core_restart();
+    test_dense_samples();
     run_done = 1'b1;
   end
 
