@@ -225,6 +225,7 @@ module prp_traj (
   sample_t    head_sample;
   logic [1:0] head_elem;
   logic       head_not_later;
+  logic       found_later;           // the word returned is past the request
 
   always_comb begin
     head_sample.time_low = sram_rdata[35:0];
@@ -250,7 +251,6 @@ module prp_traj (
   // the end and is dropped too.
   sample_t    staged;
   logic [1:0] staged_elem;
-  logic       found_later;           // the word returned is past the request
 
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
