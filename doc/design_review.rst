@@ -20,7 +20,9 @@ once more with only the requirements, which gave cases 43 to 48. Cases 49 and
 50 came from the layout runs of those fixes. Case 51 came from a simulation of
 release 1.0.1 at LANES = 3 with five channels in one partition. Its fix was
 read against the requirements, the specification and the interface, with no
-flow run, which gave case 52. Every case below held for the plan as first written, and
+flow run, which gave case 52. Case 53 came from a simulation at LANES = 3
+with one channel in a partition, case 54 from the top's layout runs, and
+case 55 from a simulation of case 54's fix with dense vehicle samples. Every case below held for the plan as first written, and
 the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
@@ -479,15 +481,14 @@ must show the fix.
      - bench run ``partial`` (five-channel phase) at LANES = 3; the spacing
        probe in ``runs/bench-6.rst``
    * - 52
-     - RATE_RECIP is taken when field 5 is sent, up to 64 cycles after the
-       fix. A write that lands between a pass's fix and its start therefore
-       reaches that pass, although the interface applies a setting from the
-       next pass fixed after the write. With a new INTERVAL written at the
-       same time, that pass scales differences over the old interval by the
-       new reciprocal, with ``res_rate_valid`` high.
-     - medium
-     - Open. Release 1.0.2 changes only the pass fix. The rate scale is to be
-       taken at the fix, beside the code and carrier scales.
+     - RATE_RECIP is taken when field 5 is sent, as the pass starts and up
+       to 64 cycles after the fix, but the interface applied every setting
+       from the next pass fixed after its write. A RATE_RECIP write that
+       lands between a pass's fix and its start reaches that pass.
+     - low
+     - The interface says that RATE_RECIP is taken when the pass starts. The
+       ports cannot tell this from a take at the fix, since the fix is not
+       seen there, and the RTL is unchanged.
      - not covered by a test
    * - 53
      - With one enabled channel in a partition at LANES = 3, passes limited
@@ -524,3 +525,18 @@ must show the fix.
        register.
      - unit bench of the trajectory buffer, every bench run, the top's setup
        at sign-off
+   * - 55
+     - Case 54's fix made each read of the sample buffer wait for the
+       decision on the word before it, so a pop took three cycles and a
+       request that pops n samples gave its position 27 + 3n cycles after
+       it was raised. With more than about 40 samples in a pass interval,
+       which the interface allows up to 63, full-load passes were fixed too
+       late and took 816 to 864 cycles at LANES = 2 and 576 at LANES = 3.
+     - medium
+     - Reads go out every cycle, each to the head plus the words whose
+       decisions have not yet moved it, and the word read after the one that
+       ends the request is dropped. The position comes 27 + n cycles after
+       the request, and the decision stays registered.
+     - bench run ``workload`` (dense-sample phase, 63 samples a pass
+       interval) at LANES = 2 and 3, unit bench of the trajectory buffer,
+       the top's setup at sign-off

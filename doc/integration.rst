@@ -490,15 +490,16 @@ the final databases (Runs, section Sign-off 10). Open items:
 * The block keeps no more for the chip's clock generator than the 10 ps of
   hold uncertainty in its constraints, and the thinnest flat margin is hold
   at FF, +3.0 ps.
-* RATE_RECIP is taken when a pass's field 5 is sent, up to 64 cycles after
-  its fix, so a write that lands between the fix and the start reaches that
-  pass (design review case 52). A host avoids it by writing RATE_RECIP with
+* INTERVAL and RATE_RECIP are written in two ring accesses, so while
+  ``run`` is 1 the passes between the two writes take the new value of one
+  with the old value of the other. A host that changes both writes them with
   ``run`` at 0, at least 80 cycles after clearing it.
 
 The RTL on main after release 1.0.1 fixes a pass before its bank frees
 (design review case 51), holds a channel's issue behind a write to its
-selected segment (case 53) and retimes the trajectory buffer and the
-merge's result select (case 54). Its partition passed every sign-off check
+selected segment (case 53), retimes the trajectory buffer and the
+merge's result select (case 54) and reads the sample buffer every cycle
+during a position request (case 55). Its partition passed every sign-off check
 but the mutants (so-part-24), and no top of it has met setup yet (Runs,
 section Sign-off 12), so no views of it are to be delivered yet.
 

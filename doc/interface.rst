@@ -486,9 +486,11 @@ follow back to back while ``run`` is 1. A pass starts once all of these hold:
 * at most three earlier passes are waiting to begin sending their results
   at ``res_*``, and the atmosphere evaluation of the previous pass has begun
 
-A pass is fixed, with its epoch, element, scales and enables, once its
-position is known and at most 64 cycles before it starts. A setting written
-while ``run`` is 1 applies from the next pass that is fixed after the write.
+A pass is fixed, with its epoch, element, code and carrier scales and
+enables, once its position is known and at most 64 cycles before it starts.
+RATE_RECIP is taken when the pass starts. A setting written while ``run`` is
+1 applies from the next pass that is fixed after the write, and a
+RATE_RECIP write from the next pass that starts after it.
 Every pass that starts more than 80 cycles after the write therefore uses
 it, and so does a pass that is still waiting for its vehicle sample. A host
 that reads PASS_COUNT after the write knows that every later pass uses it.

@@ -481,8 +481,9 @@ most 160 cycles before that pass's issue window ends. It adds the interval to
 the last epoch, requests the receiver position, and fixes the pass once the
 position is known, 64 cycles before the window ends at the earliest. Only one
 pass is between its preparation and its start at any time, so passes are
-fixed and started in order. Fixing takes the epoch, element and enables and
-hands the pass to the atmosphere evaluator. PASS fields 0 to 4 follow once
+fixed and started in order. Fixing takes the epoch, element, code and
+carrier scales and enables and hands the pass to the atmosphere evaluator.
+RATE_RECIP is read as field 5 is sent. PASS fields 0 to 4 follow once
 the bank that the pass will use is free in every partition that takes part.
 Field 5 follows when the window ends and starts the pass, which the merge then
 queues. The 64 cycles let the evaluator deliver the first channels' words
@@ -506,12 +507,21 @@ so that it reads the committed copy until its next pop, and the pass takes
 exactly the samples up to its new epoch. Every word that the sample SRAM
 returns is registered with the head decision on it, and the decision acts a
 cycle later: a pop moves the head, the counters and the current sample, and
-a later word starts the position. The next read waits for that, so a
-popped sample takes three cycles, or four while the host writes a sample
-every other cycle. A request that pops n samples gives its position
-27 + 3n cycles after it is raised. The fix lead at full load holds up to
-21 pops, about 16 while samples arrive at full rate, and more pops make
-that pass late. A commit waits for a pending pop, and the committed copy is
+a later word starts the position. Reads do not wait for the decisions. Each
+goes to the head plus the words whose decisions have not yet moved it, and
+the word read after the one that ends the request is dropped. A popped
+sample therefore takes one cycle, or two while the host writes a sample
+every other cycle, and a request that pops n samples gives its position
+27 + n cycles after it is raised. At full load the request goes out 157
+cycles before the window ends, so a request of up to 65 pops is fixed 64
+cycles before the window ends. One pass interval holds at most 63 samples,
+and a host that sends whenever ``veh_ready`` allows refills the buffer with
+them in the 600 cycles between the previous fix and the request. A
+full-load pass therefore takes 768 cycles (512 at LANES = 3) with every
+sample count that the interface allows. Samples that arrive at full rate
+during the request halve the pop rate, and the fix then holds up to 32
+pops. A later position still starts the pass on time if it comes a few
+cycles before the window ends. A commit waits for a pending pop, and the committed copy is
 taken a cycle after the commit. The head compare, which follows the macro's
 access time, therefore ends at two flags, and ``run`` and the fix reach the
 committed copy's gate enables only through a register. The interpolator
