@@ -424,6 +424,29 @@ module prp_atm (
     end
   end
 
+  // HEAD WORD
+  // The word at the head is kept in a register of its own, loaded from the
+  // entry behind it on a pop or from the arriving word when the buffer
+  // would otherwise be empty. The head pointer then selects no output bits,
+  // which crossed the die to the down bus behind a 4:1 mux.
+  word_t head_word;
+  logic  head_from_push;
+  logic  head_from_buffer;
+
+  assign head_from_push   = out_push && (out_count == 3'd0 || out_pop && out_count == 3'd1);
+  assign head_from_buffer = out_pop && out_count > 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (head_from_push) begin
+      head_word.changed <= three_changed;
+      head_word.sat     <= three_sat;
+      head_word.iono    <= iono_acc;
+      head_word.tropo   <= tropo_acc;
+    end else if (head_from_buffer) begin
+      head_word <= out_word[out_head + 2'd1];
+    end
+  end
+
   // Results of a launched group not yet in the buffer.
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -433,11 +456,11 @@ module prp_atm (
   end
 
   assign atm_valid   = out_count != '0;
-  assign atm_part    = out_word[out_head].sat[5:4];
-  assign atm_chan    = out_word[out_head].sat[3:0];
-  assign atm_changed = out_word[out_head].changed;
-  assign atm_iono    = out_word[out_head].iono;
-  assign atm_tropo   = out_word[out_head].tropo;
+  assign atm_part    = head_word.sat[5:4];
+  assign atm_chan    = head_word.sat[3:0];
+  assign atm_changed = head_word.changed;
+  assign atm_iono    = head_word.iono;
+  assign atm_tropo   = head_word.tropo;
 
   assign busy = next_valid || picking || queue_count != '0 || group_busy || in_flight != '0
                 || atm_valid || write_left != '0;

@@ -11,3 +11,9 @@ set synth_args {-nordff}
 set clock_period 1000                 ;# ps, slow corner
 set vt_order {LVT RVT SLVT}
 
+
+# REGISTERS WITHOUT CLOCK GATES
+# The ephemeris input buffer loads on eph_valid, which arrives 400 ps into the cycle. A gate needs
+# its enable before the clock reaches the gate, ahead of its flops, and those enables missed by
+# up to 106.7 ps on top-14's routed database.
+set ungated_registers {u_eph.entry*}
