@@ -22,7 +22,8 @@ release 1.0.1 at LANES = 3 with five channels in one partition. Its fix was
 read against the requirements, the specification and the interface, with no
 flow run, which gave case 52. Case 53 came from a simulation at LANES = 3
 with one channel in a partition, case 54 from the top's layout runs, and
-case 55 from a simulation of case 54's fix with dense vehicle samples. Every case below held for the plan as first written, and
+case 55 from a simulation of case 54's fix with dense vehicle samples, and
+case 56 from the top's layout of that fix. Every case below held for the plan as first written, and
 the plan has been changed for each or the case says why not. The last column names the test or run that
 must show the fix.
 
@@ -540,3 +541,15 @@ must show the fix.
      - bench run ``workload`` (dense-sample phase, 63 samples a pass
        interval) at LANES = 2 and 3, unit bench of the trajectory buffer,
        the top's setup at sign-off
+   * - 56
+     - On the top of case 55's fix (top-14, routed), the atmosphere
+       evaluator's head pointer selected its 71 output bits through a 4:1
+       mux behind a 287 ps wire into the down bus stage (-122.2 ps), and
+       ``eph_valid`` reached the enables of the ephemeris input buffer's
+       clock gates, which need 93 ps of setup on an early clock (-106.7 ps).
+     - medium
+     - The output buffer keeps its head word in a register, loaded on a pop
+       or from the arriving word. The 112 input buffer flops load through a
+       mux and are left out of clock gating.
+     - every bench run, unit bench of the atmosphere evaluator, the top's
+       setup at sign-off, ``check-clock-gates``

@@ -471,7 +471,12 @@ cycles a channel with the chains of four channels interleaved. At 64 channels
 it is busy 256 of 768 cycles. It holds one fixed pass while it works on the
 previous one, and a word leaves it only with a credit for its partition's
 FIFO, so a partition whose FIFO is full holds back the words behind its own.
-That delays the other partitions' issues but never their corrections.
+That delays the other partitions' issues but never their corrections. Its
+four-word output buffer keeps the head word in a register of its own, so the
+down bus takes the word straight from flops across the die. The ephemeris
+loader's two-word input buffer loads through a mux rather than clock gates,
+since ``eph_valid`` arrives 400 ps into the cycle and a gate needs its
+enable ahead of the clock at the gate.
 
 Pass sequencer and trajectory buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
