@@ -549,7 +549,9 @@ must show the fix.
        clock gates, which need 93 ps of setup on an early clock (-106.7 ps).
      - medium
      - The output buffer keeps its head word in a register, loaded on a pop
-       or from the arriving word. The 112 input buffer flops load through a
-       mux and are left out of clock gating.
+       or from the arriving word. Its 71 flops and the 112 input buffer
+       flops load through a mux and are left out of clock gating, since the
+       gated head word missed by 101.7 ps after the next top's tree
+       (top-15).
      - every bench run, unit bench of the atmosphere evaluator, the top's
        setup at sign-off, ``check-clock-gates``

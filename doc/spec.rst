@@ -473,10 +473,12 @@ previous one, and a word leaves it only with a credit for its partition's
 FIFO, so a partition whose FIFO is full holds back the words behind its own.
 That delays the other partitions' issues but never their corrections. Its
 four-word output buffer keeps the head word in a register of its own, so the
-down bus takes the word straight from flops across the die. The ephemeris
-loader's two-word input buffer loads through a mux rather than clock gates,
-since ``eph_valid`` arrives 400 ps into the cycle and a gate needs its
-enable ahead of the clock at the gate.
+down bus takes the word straight from flops across the die. That register
+and the ephemeris loader's two-word input buffer load through a mux rather
+than clock gates, because a gate needs its enable ahead of the clock at the
+gate. The head word loads on a pop, which the down bus decides late in the
+cycle from the word's partition and its credits, and ``eph_valid`` arrives
+400 ps into the cycle.
 
 Pass sequencer and trajectory buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
