@@ -499,9 +499,10 @@ The RTL on main after release 1.0.1 fixes a pass before its bank frees
 (design review case 51), holds a channel's issue behind a write to its
 selected segment (case 53), retimes the trajectory buffer and the
 merge's result select (case 54) and reads the sample buffer every cycle
-during a position request (case 55). Its partition passed every sign-off check
-but the mutants (so-part-24), and no top of it has met setup yet (Runs,
-section Sign-off 12), so no views of it are to be delivered yet.
+during a position request (case 55), and keeps the atmosphere output's head
+word in a register (case 56). Its partition passed every sign-off check with
+the release bars (so-part-25), and no top of it has met setup yet (Runs,
+section Sign-off 13), so no views of it are to be delivered yet.
 
 Views of release 1.0 must not be delivered for new work, since that release
 has the port faults.
