@@ -172,3 +172,25 @@ pins, where the edge leaves those gcells 0 to 7 tracks::
    eco-probe:  sub Horizontal congestion markers 8
    eco-probe:   marker 599.6 237.1 600.2 237.7 capacity:3 usage:4 overflow:1
    eco-probe:   marker 603.6 235.4 604.2 236.0 capacity:0 usage:1 overflow:1
+
+A second copy of the stage, with the global route let through with that
+congestion, routed the round clean in its sixth iteration::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO DRT-0199]   Number of violations = 15493.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its database, extracted and timed at SS on its own (not by the flow's next
+stage), read -91.2 ps of setup and -2.0 ps of hold (top-13 after its first
+round: -52.3 ps). The worst endpoints:
+
+* the enables of gate ``_68607_`` and its copies, which clock the 128 flops
+  of ``u_traj.high_beat`` and take ``veh_valid`` 400 ps into the cycle,
+  -91.2 ps, the same case as the ephemeris input buffer;
+* ``u_merge.entry_last`` and ``entry_data``, -81.0 ps and -59.4 ps;
+* the head word's selects (``atm_tropo``), -64.3 ps.
+
+The ECO stage now lets its global route finish with congestion
+(``flow/lib/eco.tcl``), since the detailed router cleared it. The rounds
+after the first were not run in this session, nor the top's sign-off, flat
+timing, the project checks or the clean-clone release run.

@@ -714,7 +714,12 @@ foreach net [$db_block getNets] {
   }
 }
 puts "eco: $changed nets changed, every signal net routed again"
-global_route -end_incremental
+
+# The top's first rounds left 13 gcells one track over at the north edge beside the stream pins,
+# where the edge leaves them few tracks (GRT-0232 in top-14 and top-16). The detailed router
+# clears that much, so the global route goes on, and the router's violation count and sign-off's
+# routing and DRC checks judge the result.
+global_route -end_incremental -allow_congestion
 if {[file exists flow/$block/trunk_guides.tcl]} {
   source flow/$block/trunk_guides.tcl
   raise_trunk_guides
