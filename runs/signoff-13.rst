@@ -192,5 +192,5 @@ round: -52.3 ps). The worst endpoints:
 
 The ECO stage now lets its global route finish with congestion
 (``flow/lib/eco.tcl``), since the detailed router cleared it. The rounds
-after the first were not run in this session, nor the top's sign-off, flat
+after the first were not run in ms-13, nor the top's sign-off, flat
 timing, the project checks or the clean-clone release run.
