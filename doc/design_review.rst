@@ -549,9 +549,23 @@ must show the fix.
        clock gates, which need 93 ps of setup on an early clock (-106.7 ps).
      - medium
      - The output buffer keeps its head word in a register, loaded on a pop
-       or from the arriving word. Its 71 flops and the 112 input buffer
-       flops load through a mux and are left out of clock gating, since the
-       gated head word missed by 101.7 ps after the next top's tree
-       (top-15).
+       or from the arriving word. Its 71 flops load through a mux and are
+       left out of clock gating, since the gated head word missed by
+       101.7 ps after the next top's tree (top-15). The input buffer's fix
+       is case 57.
      - every bench run, unit bench of the atmosphere evaluator, the top's
        setup at sign-off, ``check-clock-gates``
+   * - 57
+     - On case 56's top (top-16), ``eph_valid``, 400 ps into the cycle,
+       reached the 112 mux selects of the ephemeris input buffer 51.1 ps
+       late after the tree, and ``veh_valid`` reached the gate enables of
+       the trajectory buffer's 128 flops of the second beat 91.2 ps late
+       after a first ECO round.
+     - medium
+     - Both streams are registered at the ports without an enable. The
+       second beat is written to the sample SRAM from its port register, and
+       the ephemeris port register is the newest place of the input buffer,
+       which a word leaves at once when the two entries are empty. Words are
+       taken and used in the same cycles as before.
+     - every bench run, unit bench of the ephemeris loader, the top's setup
+       and port skew at sign-off

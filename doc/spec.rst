@@ -474,11 +474,21 @@ FIFO, so a partition whose FIFO is full holds back the words behind its own.
 That delays the other partitions' issues but never their corrections. Its
 four-word output buffer keeps the head word in a register of its own, so the
 down bus takes the word straight from flops across the die. That register
-and the ephemeris loader's two-word input buffer load through a mux rather
-than clock gates, because a gate needs its enable ahead of the clock at the
-gate. The head word loads on a pop, which the down bus decides late in the
-cycle from the word's partition and its credits, and ``eph_valid`` arrives
-400 ps into the cycle.
+loads through a mux rather than a clock gate, because a gate needs its
+enable ahead of the clock at the gate, and the head word loads on a pop,
+which the down bus decides late in the cycle from the word's partition and
+its credits.
+
+``veh_valid`` and ``eph_valid`` arrive 400 ps into the cycle, too late for
+a wide enable, so both streams are registered at the ports without an
+enable. The trajectory buffer moves a first beat from its port register to
+the low half of the sample a cycle later, and writes a sample to the SRAM
+from the low half and the port register in the cycle after its second beat.
+The ephemeris loader's port register is the
+newest place of its input buffer. Its word moves into the two entries in the
+next cycle, or leaves at once when they are empty, and the buffer's count
+covers all three places. The port registers therefore add no cycle to
+either stream.
 
 Pass sequencer and trajectory buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

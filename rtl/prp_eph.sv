@@ -33,9 +33,19 @@ module prp_eph (
   localparam logic [3:0] OP_ATMEPOCH = 4'd7;
 
   // INPUT BUFFER
+  // Each word is registered at the port without an enable, because eph_valid
+  // arrives late in the cycle. The port register is the buffer's newest place.
+  // Its word moves into the two entries in the next cycle, or leaves at once
+  // when they are empty, so a word can still pop in the cycle after it is
+  // taken. count covers the entries and the port register, so ready is as
+  // without the port register.
+  logic [55:0] port_word;
+  logic        port_held;
   logic [55:0] entry [2];
   logic        write_pointer;
   logic        read_pointer;
+  logic [1:0]  stored;
+  logic        port_stays;
   logic [1:0]  count;
   logic        space;
   logic        push;
@@ -46,26 +56,32 @@ module prp_eph (
   // because the buffer only clears at the next edge.
   assign eph_accept_ready = space && rst_n;
   assign push             = eph_valid && eph_accept_ready;
-  assign head = entry[read_pointer];
+  assign head             = stored == 2'd0 ? port_word : entry[read_pointer];
+  assign port_stays       = port_held && !(pop && stored == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= {eph_data[63:60], eph_data[51:0]};
+    port_word <= {eph_data[63:60], eph_data[51:0]};
+    if (port_held)
+      entry[write_pointer] <= port_word;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer    <= 1'b0;
-      read_pointer     <= 1'b0;
-      count            <= 2'd0;
-      space            <= 1'b0;
+      port_held     <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      stored        <= 2'd0;
+      count         <= 2'd0;
+      space         <= 1'b0;
     end else begin
-      if (push)
+      port_held <= push;
+      if (port_stays)
         write_pointer <= !write_pointer;
-      if (pop)
+      if (pop && stored != 2'd0)
         read_pointer <= !read_pointer;
-      count            <= count + 2'(push) - 2'(pop);
-      space            <= count + 2'(push) - 2'(pop) < 2'd2;
+      stored <= stored + 2'(port_stays) - 2'(pop && stored != 2'd0);
+      count  <= count + 2'(push) - 2'(pop);
+      space  <= count + 2'(push) - 2'(pop) < 2'd2;
     end
   end
 

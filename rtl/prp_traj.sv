@@ -53,9 +53,14 @@ module prp_traj (
   assign flushing = flush && !run;
 
   // BEAT ASSEMBLY
+  // Every beat is registered at the port without an enable, because veh_valid
+  // arrives late in the cycle and cannot reach a wide enable. The first beat
+  // moves on to low_beat a cycle later, and the second is written to the SRAM
+  // straight from the port register in the cycle after it is taken.
   logic         second_beat;
+  logic         first_beat_held;
+  logic [127:0] port_beat;
   logic [127:0] low_beat;
-  logic [127:0] high_beat;
   logic         write_pending;
   logic         beat_taken;
 
@@ -63,22 +68,23 @@ module prp_traj (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_beat   <= 1'b0;
-      write_pending <= 1'b0;
+      second_beat     <= 1'b0;
+      first_beat_held <= 1'b0;
+      write_pending   <= 1'b0;
     end else begin
       if (flushing)
         second_beat <= 1'b0;
       else if (beat_taken)
         second_beat <= !second_beat;
-      write_pending <= beat_taken && second_beat && !flushing;
+      first_beat_held <= beat_taken && !second_beat;
+      write_pending   <= beat_taken && second_beat && !flushing;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_taken && !second_beat)
-      low_beat <= veh_data;
-    if (beat_taken && second_beat)
-      high_beat <= veh_data;
+    port_beat <= veh_data;
+    if (first_beat_held)
+      low_beat <= port_beat;
   end
 
   // BUFFER POINTERS
@@ -210,7 +216,7 @@ module prp_traj (
     .ce             (sram_ce),
     .we             (write_pending),
     .addr           (sram_addr),
-    .wdata          ({high_beat, low_beat}),
+    .wdata          ({port_beat, low_beat}),
     .rdata          (sram_rdata),
     .bist_active    (bist_active),
     .bist_ce        (bist_ce),

@@ -53,4 +53,7 @@ set_io_pin_constraint -pin_names [port_names {veh_* eph_*}] \
   -region top:[expr {$width - $east_column}]-$width
 set_io_pin_constraint -pin_names [port_names res_*] -region right:0-[expr {$atmos_y - 4.0}]
 set_io_pin_constraint -pin_names [port_names {ring_* scan_* rst_n}] -region left:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# At two tracks apart the 196 stream pins took 19 um of the column's 50, and the global route
+# overflowed beside them at the north edge. Four tracks spread them over 38 um.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
