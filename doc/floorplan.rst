@@ -193,6 +193,11 @@ Pins
    * - ``clk``
      - west edge, 4 um above the southwest corner (M4)
 
+Signal pins stand at least four tracks apart, on M5 at the north edge and
+on M4 at the others. The 196 stream pins then span the east column from
+x = 588.4 to 637.6 um, so that their wires turn south without crowding the
+edge's partial gcells.
+
 Grid and bumps
 ~~~~~~~~~~~~~~
 

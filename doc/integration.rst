@@ -499,10 +499,11 @@ The RTL on main after release 1.0.1 fixes a pass before its bank frees
 (design review case 51), holds a channel's issue behind a write to its
 selected segment (case 53), retimes the trajectory buffer and the
 merge's result select (case 54) and reads the sample buffer every cycle
-during a position request (case 55), and keeps the atmosphere output's head
-word in a register (case 56). Its partition passed every sign-off check with
+during a position request (case 55), keeps the atmosphere output's head
+word in a register (case 56) and registers the vehicle and ephemeris streams
+at their pins (case 57). Its partition passed every sign-off check with
 the release bars (so-part-25), and no top of it has met setup yet (Runs,
-section Sign-off 13), so no views of it are to be delivered yet.
+section Sign-off 14), so no views of it are to be delivered yet.
 
 Views of release 1.0 must not be delivered for new work, since that release
 has the port faults.
