@@ -99,6 +99,33 @@ most of them the vehicle port registers, which came 41 to 57 ps after it.
 It brought setup to -25.6 ps on estimated parasitics (worst ``atm_iono[14]``),
 put in 634 hold buffers and 165 for the shift hold of the partitions' scan
 inputs, and its global route ended with no congestion. Its detailed route
-read 16,427 violations after the first iteration and was still running when
-the work stopped. The rounds after it, the top's sign-off, flat timing, the
-project checks and a clean-clone ``make signoff`` were not run.
+went from 16,427 violations in the first iteration to 0 in the tenth
+(4,735 s for the stage). The second round's extraction of that database
+read::
+
+   setup_wns_ps       -35.0
+   setup_tns_ps       -177.4
+   hold_slack_ps      -10.7
+   max_slew_viol      3
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the first ECO round
+     - top-17 setup / hold (ps)
+     - top-16 setup / hold (ps)
+     - top-13 setup / hold (ps)
+   * - routed and extracted
+     - -35.0 / -10.7
+     - -91.2 / -2.0 (copy of the stage)
+     - -52.3
+
+The worst path now runs from ``pass_parts[1]`` through the down bus's
+pending logic to the enable of gate ``_68573_`` (ICGx8DC), whose last
+driver, a NOR2x1 on eight loads, gives it 216 ps of slew and so 94 ps of
+setup (-35.0 ps). Next come the ionosphere multiply-add's low product
+(-14.8 ps) and the tropospheric head word (-8.3 ps). The three slew misses
+are the test enables of gate ``_68515_`` and its copies, at most 8.6 ps
+over. The second round was running when the work stopped. The rounds after
+it, the top's sign-off, flat timing, the project checks and a clean-clone
+``make signoff`` were not run.
