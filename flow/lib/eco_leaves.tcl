@@ -107,6 +107,73 @@ unset_case_analysis [get_ports scan_mode]
 # the partitions take 20 ps more in this repair. The SDC that sign-off reads is not changed.
 set_clock_uncertainty -hold 30 [get_pins u_part*/clk]
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 5
+
+# SURPLUS HOLD BUFFERS
+# The ECO rounds repair hold after their slew repair has split long nets, and those new nets have
+# no parasitics until they are routed, so their paths look too fast. In top-17 the second round
+# put three hold buffers on veh_valid, whose routed paths then kept 193 ps of hold slack and
+# missed setup by 114.8 ps. A hold buffer on a path that misses setup is taken out here while the
+# hold slack at its output, in both modes as repaired above, stays 20 ps above its delay. The
+# shift slack is read once, and every earlier removal is charged against it.
+set hold_margin 20
+set shift_slack {}
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name]} {
+    dict set shift_slack $name [get_property [get_pins $name/Y] slack_min]
+  }
+}
+read_sdc constraints/$block.func.sdc
+set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {veh_valid veh_data* eph_valid eph_data* res_ready}]
+set surplus {}
+dict for {name slack} $shift_slack {
+  if {[get_property [get_pins $name/Y] slack_max] < 0} {
+    lappend surplus $name
+  }
+}
+
+proc buffer_delay {name} {
+  set delay 0
+  foreach edge {rise fall} {
+    set arrival_in [get_property [get_pins $name/A] arrival_min_$edge]
+    set arrival_out [get_property [get_pins $name/Y] arrival_min_$edge]
+    set delay [expr {max($delay, $arrival_out - $arrival_in)}]
+  }
+  return $delay
+}
+
+set removed_delay 0
+set removed {}
+foreach name [lsort -command {apply {{a b} {
+  expr {[get_property [get_pins $a/Y] slack_max] < [get_property [get_pins $b/Y] slack_max] ? -1 : 1}
+}}} $surplus] {
+  set output [get_pins $name/Y]
+  set setup [get_property $output slack_max]
+  set hold [get_property $output slack_min]
+  set delay [buffer_delay $name]
+  if {$setup >= 0 || $hold - $delay < $hold_margin \
+      || [dict get $shift_slack $name] - $removed_delay - $delay < $hold_margin} {
+    continue
+  }
+  set inst [$db_block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]] > 0} {
+    continue
+  }
+  foreach pin [$output_net getITerms] {
+    if {[$pin getInst] ne $inst} {
+      $pin disconnect
+      $pin connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  set removed_delay [expr {$removed_delay + $delay}]
+  lappend removed $name
+  puts [format "leaves: %s taken out, setup %.1f ps, hold %.1f ps, delay %.1f ps" $name $setup $hold $delay]
+}
+puts "leaves: [llength $removed] of [llength $surplus] hold buffers on failing setup paths taken out"
 read_sdc constraints/$block.func.sdc
 
 # PLACEMENT
