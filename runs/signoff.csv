@@ -23,17 +23,17 @@ prp_top,bench_lanes,2
 prp_top,bench_pass_cycles,768
 prp_top,bench_steady_end_ns,17526
 prp_top,bench_steady_start_ns,6006
-prp_top,cell_area_um2,7648.41
+prp_top,cell_area_um2,7689.24
 prp_top,core_area_um2,151450
 prp_top,die_area_um2,152396
 prp_top,excepted_endpoints,1344
 prp_top,exceptions,17
-prp_top,hold_slack_ns,5.8e-05
+prp_top,hold_slack_ns,0.008063
 prp_top,max_delays_ns,1
 prp_top,pass_lane_cycles,1536
 prp_top,period_ns,1
-prp_top,power_mw,199.65
-prp_top,setup_slack_ns,0.000379
-prp_top,synth_cells,41299
-prp_top,timed_endpoints,33026
-prp_top,wire_length_um,491285
+prp_top,power_mw,205.793
+prp_top,setup_slack_ns,0.011306
+prp_top,synth_cells,39984
+prp_top,timed_endpoints,34530
+prp_top,wire_length_um,520026
