@@ -160,7 +160,19 @@ Project checks on these databases
 * ``check-reset-x``: pass.
 * ``check-scan``: 20 chains pass.
 
-Not run in this record: ``check-flat`` (see the run table), ``check-power``,
-``check-ir``, ``make handoff`` and a clean-clone ``make signoff`` with the
-release bars. The top's sign-off was run without the release bars, since
-the command takes ``--record`` and ``--release`` only apart.
+``check-flat`` on so-part-26 and so-top-25 failed on the insertion delay
+at SS, in both modes::
+
+   SS     func   11.3 PASS    15.7 PASS    628.7 FAIL    79.5 PASS    0.0 PASS    FAIL
+   FF     func  234.0 reported  5.4 PASS   429.9 PASS    88.2 PASS    0.0 PASS    PASS
+
+The latest register is ``atm_tropo[0]`` at 628.7 ps, against 600 ps. Setup,
+hold and skew pass at every corner and mode (hold +5.4 ps at FF, skew at
+most 88.2 ps). The miss stands in ``signoff/pending`` under
+``flat_timing``.
+
+Not run in this record: ``check-power``, ``check-ir``, ``make handoff`` and
+a clean-clone ``make signoff`` with the release bars. The top's sign-off was
+run without the release bars, since the command takes ``--record`` and
+``--release`` only apart. CI on 6eeadfa (clean clone, empty HOME) passed in
+1,141 s.
